@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix that the design
+carries, and the test or run that covers it. Rows R14 to R17 come from a
+second reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Choosing list and reference per sub-partition in the 8x8 shape: 4x4
+       #0 best on ref 2 (SAD 300) and #1 on ref 0 (SAD 250) gives D = 550,
+       which no bitstream can code (best codable 670), so J is too low
+       and committed data drifts.
+     - serious
+     - Sub-type, list and reference are chosen once per 8x8 block, each
+       combination priced whole against the block-start state; only the
+       winner's bins are applied. The 8x8 beat carries four (list, ref)
+       pairs.
+     - bench runs pslice and bslice (cases with differing per-sub-partition
+       best references), checked against the model
+   * - R2
+     - An updater that applies one bin per cycle puts the 8x8 chain alone
+       at about 540 cycles, against 450 per MB.
+     - serious
+     - The updater takes one syntax element per cycle with all its bins
+       (run tables for repeated contexts), and elements with disjoint
+       contexts in the same cycle.
+     - bench run workload, figure cycles_per_mb
+   * - R3
+     - A registered cand_ready with one holding register per lane must fall
+       after every accepted beat, so the stream runs at one beat in three.
+     - serious
+     - Two holding entries per lane; ready means every lane can take one
+       more beat.
+     - bench runs workload (full-rate interleave) and burst
+   * - R4
+     - Last MB of a row: C lies outside the picture, so D (bottom-right of
+       the MB above-left) is needed, but the commit of the MB to the left
+       has overwritten that line word.
+     - serious
+     - The bottom-right block of every above word read is kept in a D
+       register.
+     - bench run bslice (MBs at the right picture edge)
+   * - R5
+     - ahb_hresetn through a two-flop synchroniser drops the transfers of
+       the first two hclk edges after release with OKAY.
+     - serious
+     - ahb_hresetn is the AHB block's synchronous reset, timed as an AHB
+       input.
+     - bench run rst_ahb (transfer in the first cycle after release)
+   * - R6
+     - A λ write accepted while intake reads λ gives a torn λ.
+     - serious
+     - λ writes get ERROR unless the clk domain has acknowledged the stop;
+       see R17.
+     - bench runs ahb and rst_ahb
+   * - R7
+     - B shapes applying bins in partition order leave context 43 at state
+       10 where the encoder has 11 (B_L1_L0_16x8 with mvd_l1[0].x = 1 and
+       mvd_l0[1].x = 3).
+     - moderate
+     - List-0 elements applied as chosen, list-1 elements queued until the
+       shape's last step. List-1 prices inside a B shape are approximate.
+     - bench run bslice (mixed lists), committed states seen through later
+       MBs' decision beats
+   * - R8
+     - B skip and B direct sharing one outcome code commit the wrong
+       states for one of them.
+     - moderate
+     - Eight outcome codes; B direct applies its mb_type bin, B skip does
+       not.
+     - bench run bslice (both outcomes)
+   * - R9
+     - In shift mode sens_clk runs at 100 MHz into the sensor and its
+       enable follows scan data.
+     - moderate
+     - The sensor clock passes a gate that scan_en closes, and the enable
+       is forced low while scan_en is high.
+     - scan shift simulation; shift-mode timing (not run yet)
+   * - R10
+     - A reset of one side of a toggle synchroniser reports a false sensor
+       code.
+     - moderate
+     - Four-phase request and acknowledge, idle at reset on both sides,
+       data held until the acknowledge.
+     - bench run rst_sens
+   * - R11
+     - A long arm of 108 um cannot hold an 85 um lane and a 24 um strip,
+       and lane3's pins were unreachable.
+     - serious
+     - Outline derived from the lane height, the short-arm channel and the
+       south strip (doc/floorplan.rst).
+     - floorplan check script; placement of re_top
+   * - R12
+     - About 5,600 planned scan flops fill 59% of the lane cells first
+       assumed.
+     - moderate
+     - Compact snapshots for the first three walks; lane sized from the
+       synthesised flop count.
+     - first synthesis counts (runs/)
+   * - R13
+     - The sensor pins could see the top's whole 2% IR share.
+     - moderate
+     - A feed point for each rail over the sensor column and the sensor's
+       own straps.
+     - sensor pin IR script (not run yet)
+   * - R14
+     - Clearing RUN with lanes out of step: lane 0 has its whole MB, lane 1
+       misses ten beats. Stopping at an MB boundary then never happens,
+       because cand_ready is common to all lanes, and every λ write gets
+       ERROR.
+     - serious
+     - The intake closes at any beat. Partial MBs stay with their stored
+       λ, busy covers only beats in the intake and pending λ lookups, and
+       setting RUN again resumes them.
+     - bench run rst_ahb (stop in mid-MB with lanes out of step)
+   * - R15
+     - rst_n alone in mid-MB: the search goes on with the rest of the MB,
+       and the intake joins beats of two MBs from then on, with wrong
+       costs and no error.
+     - serious
+     - After rst_n the intake is held (STATUS.HELD) until the clk domain
+       has seen RUN at 0 and then at 1, and the search restarts each lane
+       at the first MB of a slice.
+     - bench run rst_main
+   * - R16
+     - The top's IR analysis counts only its own SRAMs and the sensor
+       (9.0 mW), not the four lanes' load, so the 3% and the sensor's 1%
+       could pass with most of the current missing.
+     - moderate
+     - Each lane's power from its own sign-off run (logic and SRAMs) is
+       applied at the lane in the top's drop analysis, which is the
+       sign-off default for a hardened block; the sensor pin script reads
+       that analysis.
+     - top sign-off ir and the sensor pin IR script (not run yet)
+   * - R17
+     - RUN cleared and a λ write back to back: the write sees busy at 0 and
+       is accepted while a beat accepted just before the stop reached clk
+       looks up λ.
+     - serious
+     - λ writes are allowed only after the clk domain has acknowledged the
+       stop by a four-phase handshake, with the intake closed and no lookup
+       pending; setting RUN withdraws the permission at once.
+     - bench run ahb (clear RUN then λ write, back to back)

@@ -1,0 +1,139 @@
+Aktobe-RE design plan
+=====================
+
+Aktobe-RE is the inter-mode rate estimator of one H.264 encoding subsystem
+in a transcoding accelerator. It serves 32 channels of 1080p30, one picture
+per lane, so each of its four lanes must finish a macroblock (MB) in 459
+cycles of the 900 MHz main clock on average (7.83 M MB/s shared by four
+lanes). The motion search sends its best vector and SAD per partition and
+reference; each lane forms the standard predictor again, prices the true
+mvds against live CABAC context states and returns J = D + λR for the four
+inter shapes. The mode decision picks the outcome and sends it back, and the
+lane commits its states and neighbour data from it.
+
+The interface is in doc/interface.rst, the pricing in doc/function.rst, the
+floorplan in doc/floorplan.rst and the partition budgets in
+doc/partitions.rst. The review of this plan is in doc/design_review.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - re_lane
+     - re_lane_fetch
+     - reads the lane's staging buffer in walk order and decodes the header
+   * - re_lane
+     - re_lane_pred
+     - median predictor with the 16x8 and 8x16 rules, availability at picture
+       and slice edges, P skip and spatial direct vectors
+   * - re_lane
+     - re_lane_mvd (MVD_ENGINES copies)
+     - one mvd component per cycle: UEG3 prefix, suffix length, sign, rate
+   * - re_lane
+     - re_lane_bin
+     - ref_idx, mb_type and sub_mb_type bins with their contexts
+   * - re_lane
+     - re_lane_cost
+     - rate and SAD sums, J = D + λR, comparisons
+   * - re_lane
+     - re_lane_seq
+     - the four walks, the 8x8 block combinations, the state updater's
+       schedule, the final-decision commit
+   * - re_lane
+     - re_lane_ctx
+     - 43 context states: committed, working and one snapshot per walk;
+       slice-start initialisation; the one-cycle state update
+   * - re_lane
+     - re_lane_nbr
+     - left and above-left registers, the row above in six 128x64 SRAMs,
+       the walks' neighbour data
+   * - re_lane
+     - re_lane_out
+     - the four decision beats
+   * - re_top
+     - re_top_intake
+     - two holding entries per lane, three staging words per beat, beat
+       counts, λ lookup
+   * - re_top
+     - re_stage (four copies)
+     - ping-pong pair of 256x64 SRAMs per lane with the lane's read port
+   * - re_top
+     - re_lambda
+     - 52-entry λ table on hclk
+   * - re_top
+     - re_ahb_regs
+     - AHB-Lite slave, registers, crossings to and from clk
+   * - re_top
+     - re_merge
+     - one MB of four beats per lane, round robin onto dec_*
+   * - re_top
+     - re_fin
+     - south input flop and repeater flop for the final decision
+   * - re_top
+     - re_tsens_if
+     - sensor enable, code capture and the crossing to hclk
+
+MVD_ENGINES is a parameter of re_lane (2 to 5, default 3). It is set once,
+from the first synthesis, and never overridden at the top.
+
+Clocking
+--------
+
+clk (900 MHz) has one tree in the top that drives the hub, the south strip
+and the four lane clock pins, balanced to the latency inside the lanes'
+timing views. Every signal that crosses a lane boundary is registered on both
+sides. hclk (300 MHz) serves the AHB block at the west end of the south strip
+and the crossing flops. sens_clk (25 MHz) runs from the west edge to the
+sensor column and passes a clock gate that scan_en closes. The three clocks
+are asynchronous. Every crossing is a two-flop synchroniser (re_sync2), a
+four-phase handshake built from them, or quasi-static data qualified by a
+synchronised enable (the λ table and CTRL). rst_n and sens_rst_n are
+synchronised by re_sync_reset; ahb_hresetn is used directly, since AHB-Lite
+releases it on an hclk edge. Every flop has a synchronous reset or none,
+because the kit's scan flops have no asynchronous reset.
+
+Scan has four chains per lane on clk and four in the top (two on clk, one on
+hclk, one on sens_clk), stitched by location, one clock per chain. In shift
+mode every clock runs at 100 MHz with scan_en at 1.
+
+Cycle budget
+------------
+
+.. list-table:: B MB with 4 + 4 references, three engines
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - candidate stream, four lanes interleaved beat by beat
+     - 328 for one MB on every lane
+   * - lane staging read, one word per cycle
+     - 246
+   * - pricing, 656 mvd components over three engines
+     - 219, hidden under the read
+   * - dependent steps (nine per MB, one pipeline fill each)
+     - about 90
+   * - decision beats, 32-cycle mode-decision turnaround, commit
+     - about 45
+   * - per MB per lane
+     - about 380 to 400, limit 450
+
+The stream would fall to a third of its rate if the search sent all beats of
+one lane back to back, because a lane's fill buffer takes one word per cycle.
+The interface therefore asks for beat-by-beat interleaving, and the sustained
+bench run uses it.
+
+Power and IR drop
+-----------------
+
+Static IR drop is shared as 1.0% inside a lane and 2.0% in the top, 3% in
+all. The sensor's 1% at its supply pins is a separate path: a feed point for
+each rail sits over the sensor column and the sensor's own straps tap it,
+leaving about 0.8% to the mesh and 0.2% to the straps. The analysis powers are
+1.1 mW per 256x64 SRAM, 0.7 mW per 128x64 SRAM and 0.2 mW for the sensor; each
+lane's power comes from its own sign-off run. SLVT cells stay at or below 25%
+of the cells at each level.
