@@ -239,9 +239,10 @@ list 1 in a P slice, is accepted and discarded without being counted. MBs of
 one lane arrive in raster order, and the search must send each (partition,
 list) pair of an MB exactly once.
 
-The intake holds two beats per lane. ``cand_ready`` is high in a cycle only if
-every lane could take a beat even if the previous cycle's beat went to it, so
-a burst to one lane runs at two beats in three cycles and then one in three.
+The intake holds two beats per lane besides the beat its writer is working
+on. ``cand_ready`` is high in a cycle only if every lane could take a beat
+even if the previous cycle's beat went to it, so a burst to one lane takes
+three beats back to back and then one beat in three on average.
 The search should interleave the four lanes beat by beat; the stream then runs
 at one beat per cycle. When a lane's fill buffer is complete and its read
 buffer is still in use, the lane's beats wait in its holding entries and
@@ -344,8 +345,8 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
-(``ahb_hsize`` = 2) at word-aligned addresses are supported. Any other size
-gets an ERROR response. Reads of unmapped addresses return 0 and writes to
+(``ahb_hsize`` = 2) at word-aligned addresses are supported. Any other size,
+and a misaligned address, gets an ERROR response. Reads of unmapped addresses return 0 and writes to
 them, or to read-only registers, are ignored, both with OKAY. Every response
 is zero wait state except ERROR, which takes the two cycles that AHB-Lite
 requires. A write's data is taken in its data phase.
@@ -454,10 +455,15 @@ is reported for a conversion that was cut by the reset, and no code is
 reported twice. The macro's enable is low until TSENS_CTRL.ENABLE has passed
 the synchroniser again.
 
-No port accepts a transfer while the logic behind it is in reset:
-``cand_ready`` and ``dec_valid`` are low while ``rst_n`` is asserted, final
-decisions are ignored, and the AHB slave ignores transfers while
-``ahb_hresetn`` is asserted.
+No port accepts a transfer while the logic behind it is in reset.
+``cand_ready`` and ``dec_valid`` fall within three ``clk`` edges of ``rst_n``
+asserting at the pin (the reset passes a two-flop synchroniser) and stay low
+until it is released, final decisions are ignored from the same edge, and the
+AHB slave ignores transfers while ``ahb_hresetn`` is asserted. A code whose
+request is in flight when ``ahb_hresetn`` is released is acknowledged but not
+reported, so a code can be lost at that reset but is never reported twice.
+After ``sens_rst_n`` the sensor enable follows TSENS_CTRL.ENABLE from the
+first ``sens_clk`` edge.
 
 Where requests meet
 -------------------
@@ -565,5 +571,6 @@ sent one of the lane's MBs.
 
 The lane reads the staging buffer only after ``stg_valid``, and pulses
 ``stg_release`` once it has read all it needs of the MB. The top then swaps
-that lane's buffers if the fill buffer is complete, and raises ``stg_valid``
-again no earlier than two cycles after the release.
+that lane's buffers if the fill buffer is complete. After a release in cycle
+``c``, ``stg_valid`` may still be high in ``c+1``, is low in ``c+2`` and can
+rise again from ``c+3``, so the lane ignores it in ``c+1`` and ``c+2``.

@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated clock-gating cell
+module re_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule
