@@ -277,7 +277,7 @@ module re_lane_cost
       a2_shape <= 1'b0;
     end else begin
       a1_valid <= acc_valid || mul_second;
-      a1_shape <= !(acc_valid || mul_second) && shape_job;
+      a1_shape <= job_issue;
       b1_valid <= acc_valid || mul_second;
       a2_valid <= a1_valid;
       a2_shape <= a1_shape;
@@ -295,17 +295,18 @@ module re_lane_cost
     b1_d <= b_d;
   end
 
-  logic [32:0] a_prod;
-  logic [32:0] b_prod;
+  // D joins the product before the shift, which is exact: (P + D * 8192) >> 13 = (P >> 13) + D
+  logic [33:0] a_sum;
+  logic [33:0] b_sum;
 
-  assign a_prod = {8'd0, a1_lo} + {a1_hi, 9'd0};
-  assign b_prod = {8'd0, b1_lo} + {b1_hi, 9'd0};
+  assign a_sum = {9'd0, a1_lo} + {1'b0, a1_hi, 9'd0} + {1'b0, a1_d, 13'd0};
+  assign b_sum = {9'd0, b1_lo} + {1'b0, b1_hi, 9'd0} + {1'b0, b1_d, 13'd0};
 
   always_ff @(posedge clk) begin
     a2_ref <= a1_ref;
-    a2_j <= {1'b0, a1_d} + {1'b0, a_prod[32:13]};
+    a2_j <= a_sum[33:13];
     b2_ref <= b1_ref;
-    b2_j <= {1'b0, b1_d} + {1'b0, b_prod[32:13]};
+    b2_j <= b_sum[33:13];
   end
 
   // Per-alternative data that waits for the compare
@@ -431,14 +432,21 @@ module re_lane_cost
   assign step_shape = f_walk.shape;
   assign step_index = f_walk.step;
 
-  // Shape results
+  // Shape results. A shape's mb_type rate joins its R as soon as it is known; the J job is chosen
+  // one cycle ahead so that the multiplier input is a register.
   logic [3:0][16:0] sh_r;
   logic [3:0][19:0] sh_d;
   logic [3:0]       sh_invalid;
   logic [3:0]       sh_walked;
   logic [3:0]       sh_started;
+  logic [3:0]       mt_added;
   logic [3:0]       job_ready;
   logic [1:0]       pick;
+  logic             job_valid;
+  logic             job_issue;
+
+  assign job_issue = job_valid && !(acc_valid || mul_second);
+  assign job_ready = sh_walked & mt_added & ~sh_started & ~(job_issue ? (4'd1 << job_shape) : 4'd0);
 
   always_comb begin
     pick = 2'd0;
@@ -449,11 +457,23 @@ module re_lane_cost
     end
   end
 
-  assign job_ready = sh_walked & mt_done & ~sh_started;
-  assign shape_job = (job_ready != 4'd0);
-  assign job_shape = pick;
-  assign job_r = sh_r[pick] + {6'd0, mt_rate[pick]};
-  assign job_d = sh_d[pick];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+    end else if (mb_clear) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= (job_ready != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_shape <= pick;
+    job_r <= sh_r[pick];
+    job_d <= sh_d[pick];
+  end
+
+  assign shape_job = job_issue;
 
   logic [1:0] a1_job;
   logic [1:0] a2_job;
@@ -468,37 +488,40 @@ module re_lane_cost
       sh_walked <= 4'd0;
       sh_started <= 4'd0;
       shape_ready <= 4'd0;
+      mt_added <= 4'd0;
     end else if (mb_clear) begin
       sh_walked <= 4'd0;
       sh_started <= 4'd0;
       shape_ready <= 4'd0;
+      mt_added <= 4'd0;
     end else begin
       if (finish && (f_walk.step == steps_of(f_walk.shape))) begin
         sh_walked[f_walk.shape] <= 1'b1;
       end
-      if (shape_job && !(acc_valid || mul_second)) begin
+      if (job_issue) begin
         sh_started[job_shape] <= 1'b1;
       end
       if (a2_shape) begin
         shape_ready[a2_job] <= 1'b1;
       end
+      mt_added <= mt_done;
     end
   end
 
-  // The shape's R takes its mb_type rate when its J is started
-  // A step result and the start of another shape's J can fall in the same cycle
+  // Step results and the mb_type rate can join a shape's R in the same cycle
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (mb_clear) begin
         sh_r[s] <= '0;
         sh_d[s] <= '0;
         sh_invalid[s] <= 1'b0;
-      end else if (finish && (f_walk.shape == 2'(s))) begin
-        sh_r[s] <= sh_r[s] + {1'b0, best_r};
-        sh_d[s] <= sh_d[s] + {1'b0, best_d};
-        sh_invalid[s] <= sh_invalid[s] || !best.valid;
-      end else if (shape_job && !(acc_valid || mul_second) && (job_shape == 2'(s))) begin
-        sh_r[s] <= job_r;
+      end else begin
+        sh_r[s] <= sh_r[s] + ((finish && (f_walk.shape == 2'(s))) ? {1'b0, best_r} : 17'd0) +
+                   ((mt_done[s] && !mt_added[s]) ? {6'd0, mt_rate[s]} : 17'd0);
+        if (finish && (f_walk.shape == 2'(s))) begin
+          sh_d[s] <= sh_d[s] + {1'b0, best_d};
+          sh_invalid[s] <= sh_invalid[s] || !best.valid;
+        end
       end
     end
   end

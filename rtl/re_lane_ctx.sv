@@ -289,10 +289,16 @@ module re_lane_ctx
     end
   end
 
-  // Slice-start initialisation, one state per cycle
+  // Slice-start initialisation, one state per cycle through a three-stage pipeline: table lookup,
+  // product, then clipping and the write
   logic [5:0]         init_slot;
+  logic               init_run;
   logic [1:0]         idc_q;
   logic [5:0]         qp_q;
+  logic               init_v1;
+  logic               init_v2;
+  logic [5:0]         init_slot1;
+  logic [5:0]         init_slot2;
   logic signed [7:0]  init_m;
   logic signed [7:0]  init_n;
   logic signed [13:0] init_prod;
@@ -302,18 +308,26 @@ module re_lane_ctx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_busy <= 1'b0;
+      init_run <= 1'b0;
       init_slot <= 6'd0;
-    end else if (init_start) begin
-      init_busy <= 1'b1;
-      init_slot <= 6'd0;
-    end else if (init_busy) begin
-      init_slot <= init_slot + 6'd1;
-      if (init_slot == 6'd42) begin
-        init_busy <= 1'b0;
+      init_v1 <= 1'b0;
+      init_v2 <= 1'b0;
+    end else begin
+      init_v1 <= init_run;
+      init_v2 <= init_v1;
+      if (init_start) begin
+        init_run <= 1'b1;
+        init_slot <= 6'd0;
+      end else if (init_run) begin
+        init_slot <= init_slot + 6'd1;
+        if (init_slot == 6'd42) begin
+          init_run <= 1'b0;
+        end
       end
     end
   end
+
+  assign init_busy = init_run || init_v1 || init_v2;
 
   always_ff @(posedge clk) begin
     if (init_start) begin
@@ -322,10 +336,15 @@ module re_lane_ctx
     end
   end
 
-  assign init_m = re_tables_pkg::init_m(idc_q, init_slot);
-  assign init_n = re_tables_pkg::init_n(idc_q, init_slot);
+  always_ff @(posedge clk) begin
+    init_m <= re_tables_pkg::init_m(idc_q, init_slot);
+    init_n <= re_tables_pkg::init_n(idc_q, init_slot);
+    init_slot1 <= init_slot;
+    init_pre <= 11'(init_prod >>> 4) + 11'(init_n);
+    init_slot2 <= init_slot1;
+  end
+
   assign init_prod = init_m * $signed({1'b0, qp_q});
-  assign init_pre = 11'(init_prod >>> 4) + 11'(init_n);
   assign init_clip = (init_pre < 11'sd1) ? 7'd1 : ((init_pre > 11'sd126) ? 7'd126 : init_pre[6:0]);
   assign init_state = (init_clip <= 7'd63) ? {1'b0, 6'(7'd63 - init_clip)} : {1'b1, 6'(init_clip - 7'd64)};
 
@@ -437,8 +456,8 @@ module re_lane_ctx
 
   // Committed set
   always_ff @(posedge clk) begin
-    if (init_busy) begin
-      committed[init_slot] <= init_state;
+    if (init_v2) begin
+      committed[init_slot2] <= init_state;
     end
     if (commit_go) begin
       case (commit_outcome)
