@@ -83,7 +83,7 @@
       "+test=rst_sens",
       "+test=ahb",
       "+test=sensor",
-      "+test=nodecision"
+      "+test=edges"
     ]
   },
   "spec": "doc/function.rst",

@@ -42,14 +42,15 @@ module re_lane_bin
   assign first0 = ref_cost0[ref_inc];
   assign first1 = ref_cost1[ref_inc];
 
-  always_comb begin
+  // Both rates are registered; the cost unit takes them while the same beat is in the engines
+  always_ff @(posedge clk) begin
     if (nref == 2'd0) begin
-      ref_rate = '0;
+      ref_rate <= '0;
     end else begin
-      ref_rate[0] = {2'd0, first0};
-      ref_rate[1] = {2'd0, first1} + {2'd0, ref_cost0[4]};
-      ref_rate[2] = {2'd0, first1} + {2'd0, ref_cost1[4]} + {2'd0, ref_cost0[5]};
-      ref_rate[3] = {2'd0, first1} + {2'd0, ref_cost1[4]} + {2'd0, ref_cost1[5]} + {2'd0, ref_cost0[5]};
+      ref_rate[0] <= {2'd0, first0};
+      ref_rate[1] <= {2'd0, first1} + {2'd0, ref_cost0[4]};
+      ref_rate[2] <= {2'd0, first1} + {2'd0, ref_cost1[4]} + {2'd0, ref_cost0[5]};
+      ref_rate[3] <= {2'd0, first1} + {2'd0, ref_cost1[4]} + {2'd0, ref_cost1[5]} + {2'd0, ref_cost0[5]};
     end
   end
 
@@ -62,8 +63,10 @@ module re_lane_bin
   assign sub_bins = b_slice ? b_sub_bins(sub_type, lst) : p_sub_bins(sub_type);
   assign sub_bits = sub_bins.bits;
 
+  logic [5:0][7:0] sub_cost;
+
+  // Each bin's cost is registered; the sum follows the register
   always_comb begin
-    sub_rate = '0;
     for (int i = 0; i < 6; i++) begin
       if (!b_slice) begin
         sub_ctx[i] = 2'(i);
@@ -74,9 +77,23 @@ module re_lane_bin
       end else begin
         sub_ctx[i] = 2'd3;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
       if (3'(i) < sub_bins.len) begin
-        sub_rate = sub_rate + {3'd0, sub_bits[i] ? sub_cost1[sub_ctx[i]] : sub_cost0[sub_ctx[i]]};
+        sub_cost[i] <= sub_bits[i] ? sub_cost1[sub_ctx[i]] : sub_cost0[sub_ctx[i]];
+      end else begin
+        sub_cost[i] <= 8'd0;
       end
+    end
+  end
+
+  always_comb begin
+    sub_rate = '0;
+    for (int i = 0; i < 6; i++) begin
+      sub_rate = sub_rate + {3'd0, sub_cost[i]};
     end
   end
 
@@ -91,6 +108,11 @@ module re_lane_bin
   logic [2:0]  slot;
   logic        bin;
   logic [1:0]  next_shape;
+  logic [7:0]  bin_cost;
+  logic        cost_valid;
+  logic        cost_first;
+  logic        cost_last;
+  logic [1:0]  cost_shape;
 
   assign lists = (shape == 2'd1) ? part_lists : ((shape == 2'd2) ? part_lists_8x16 : {1'b0, list_16x16});
   logic [5:0]  mt_bits;
@@ -138,6 +160,9 @@ module re_lane_bin
       mt_done <= 4'd0;
     end else begin
       pending <= pending | mt_req;
+      if (cost_valid && cost_last) begin
+        mt_done[cost_shape] <= 1'b1;
+      end
       if (!busy) begin
         if (pending != 4'd0) begin
           busy <= 1'b1;
@@ -149,17 +174,32 @@ module re_lane_bin
         index <= index + 3'd1;
         if (index == mt_bins.len - 3'd1) begin
           busy <= 1'b0;
-          mt_done[shape] <= 1'b1;
         end
       end
     end
   end
 
+  // The cost of each bin is registered before it joins the sum
   always_ff @(posedge clk) begin
-    if (busy) begin
-      sum <= ((index == 3'd0) ? 11'd0 : sum) + {3'd0, cost_of(committed_mt[slot], bin)};
-      if (index == mt_bins.len - 3'd1) begin
-        mt_rate[shape] <= ((index == 3'd0) ? 11'd0 : sum) + {3'd0, cost_of(committed_mt[slot], bin)};
+    if (!rst_n) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= busy && !mt_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_cost <= cost_of(committed_mt[slot], bin);
+    cost_first <= (index == 3'd0);
+    cost_last <= (index == mt_bins.len - 3'd1);
+    cost_shape <= shape;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cost_valid) begin
+      sum <= (cost_first ? 11'd0 : sum) + {3'd0, bin_cost};
+      if (cost_last) begin
+        mt_rate[cost_shape] <= (cost_first ? 11'd0 : sum) + {3'd0, bin_cost};
       end
     end
   end

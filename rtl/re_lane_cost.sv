@@ -88,27 +88,22 @@ module re_lane_cost
 
   // Engine operands: component c = 2 * ref + (0 horizontal, 1 vertical) goes to engine c % ENGINES in
   // issue phase c / ENGINES
-  logic [2:0] phase;
-
-  always_comb begin
-    phase = 3'd0;
-    for (int t = 0; t < ISSUE; t++) begin
-      if (tok[t]) begin
-        phase = 3'(t);
-      end
-    end
-  end
-
+  // One-hot on the phase tokens, so that each operand is a plain AND-OR of the mvd registers
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       eng_comp[e] = 1'b0;
       eng_abs[e] = 14'd0;
       eng_inc[e] = 2'd0;
       for (int t = 0; t < ISSUE; t++) begin
-        if ((phase == 3'(t)) && ((t * ENGINES + e) < 8)) begin
-          eng_comp[e] = 1'((t * ENGINES + e) % 2);
-          eng_abs[e] = eng_comp[e] ? mvd_ay[(t * ENGINES + e) / 2] : mvd_ax[(t * ENGINES + e) / 2];
-          eng_inc[e] = eng_comp[e] ? mvd_inc[(t * ENGINES + e) / 2].incy : mvd_inc[(t * ENGINES + e) / 2].incx;
+        if ((t * ENGINES + e) < 8) begin
+          eng_comp[e] = eng_comp[e] | (tok[t] & 1'((t * ENGINES + e) % 2));
+          if ((t * ENGINES + e) % 2 == 1) begin
+            eng_abs[e] = eng_abs[e] | ({14{tok[t]}} & mvd_ay[(t * ENGINES + e) / 2]);
+            eng_inc[e] = eng_inc[e] | ({2{tok[t]}} & mvd_inc[(t * ENGINES + e) / 2].incy);
+          end else begin
+            eng_abs[e] = eng_abs[e] | ({14{tok[t]}} & mvd_ax[(t * ENGINES + e) / 2]);
+            eng_inc[e] = eng_inc[e] | ({2{tok[t]}} & mvd_inc[(t * ENGINES + e) / 2].incx);
+          end
         end
       end
     end
@@ -220,12 +215,22 @@ module re_lane_cost
     end
   end
 
+  // Shape accumulators, kept until the shape's beat has left
+  logic [3:0][16:0] sh_r;
+  logic [3:0][19:0] sh_d;
+  logic [3:0]       sh_invalid;
+  logic [3:0]       sh_walked;
+  logic [3:0]       sh_started;
+  logic [3:0]       mt_added;
+  logic [3:0]       job_ready;
+  logic [1:0]       pick;
+  logic             job_valid;
+  logic             job_issue;
+
   // Multipliers: A takes references 0 then 2, B takes 1 then 3, and A serves the shape J in between
   logic              mul_second;
   logic              shape_job;
   logic [1:0]        job_shape;
-  logic [16:0]       job_r;
-  logic [19:0]       job_d;
 
   logic              a1_valid;
   logic              a1_shape;
@@ -261,12 +266,28 @@ module re_lane_cost
     end
   end
 
-  assign a_ref = mul_second ? 2'd2 : 2'd0;
-  assign b_ref = mul_second ? 2'd3 : 2'd1;
-  assign a_r = (acc_valid || mul_second) ? {1'b0, acc_r[a_ref]} : job_r;
-  assign a_d = (acc_valid || mul_second) ? {1'b0, acc_d[a_ref]} : job_d;
-  assign b_r = {1'b0, acc_r[b_ref]};
-  assign b_d = {1'b0, acc_d[b_ref]};
+  // Multiplier operands are registers: references 0 and 1 straight from the accumulation, 2 and 3
+  // one cycle later, and otherwise the R and D of the next shape J
+  always_ff @(posedge clk) begin
+    if (acc_go && group_end(r_walk)) begin
+      a_r <= {1'b0, sum_r[0]};
+      a_d <= {1'b0, sum_d[0]};
+      b_r <= {1'b0, sum_r[1]};
+      b_d <= {1'b0, sum_d[1]};
+      a_ref <= 2'd0;
+      b_ref <= 2'd1;
+    end else if (acc_valid) begin
+      a_r <= {1'b0, acc_r[2]};
+      a_d <= {1'b0, acc_d[2]};
+      b_r <= {1'b0, acc_r[3]};
+      b_d <= {1'b0, acc_d[3]};
+      a_ref <= 2'd2;
+      b_ref <= 2'd3;
+    end else begin
+      a_r <= sh_r[pick];
+      a_d <= sh_d[pick];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -434,16 +455,6 @@ module re_lane_cost
 
   // Shape results. A shape's mb_type rate joins its R as soon as it is known; the J job is chosen
   // one cycle ahead so that the multiplier input is a register.
-  logic [3:0][16:0] sh_r;
-  logic [3:0][19:0] sh_d;
-  logic [3:0]       sh_invalid;
-  logic [3:0]       sh_walked;
-  logic [3:0]       sh_started;
-  logic [3:0]       mt_added;
-  logic [3:0]       job_ready;
-  logic [1:0]       pick;
-  logic             job_valid;
-  logic             job_issue;
 
   assign job_issue = job_valid && !(acc_valid || mul_second);
   assign job_ready = sh_walked & mt_added & ~sh_started & ~(job_issue ? (4'd1 << job_shape) : 4'd0);
@@ -469,8 +480,6 @@ module re_lane_cost
 
   always_ff @(posedge clk) begin
     job_shape <= pick;
-    job_r <= sh_r[pick];
-    job_d <= sh_d[pick];
   end
 
   assign shape_job = job_issue;

@@ -511,22 +511,10 @@ module re_lane_nbr
     return (value > 6'd9) ? 4'd9 : value[3:0];
   endfunction
 
-  // A winner copied in this cycle is read straight from the copy port
-  logic el_copy;
-
-  assign el_copy = copy_en && (copy_shape == el_shape) && (copy_step == el_step);
-
   always_comb begin
     el_inc = '0;
     el_places = '0;
-    if (el_copy) begin
-      el_lst = copy_lst;
-      el_ref = copy_ref;
-      el_sub_type = (el_shape == 2'd3) ? copy_sub_type : 2'd0;
-      el_ref_inc = copy_ref_inc;
-      el_inc = copy_inc;
-      el_places = copy_place;
-    end else if (el_shape == 2'd3) begin
+    if (el_shape == 2'd3) begin
       el_lst = blk_lst[el_step];
       el_ref = blk_ref[el_step];
       el_sub_type = blk_sub[el_step];

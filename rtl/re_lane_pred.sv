@@ -78,13 +78,37 @@ module re_lane_pred
     .gclk   (m_clk)
   );
 
-  // Neighbours of the beat
+  // Neighbours of the beat, with the slots of own sub-partitions and the directional rule decoded
+  logic [3:0] s0_base;
+  logic [3:0] s0_slot_a;
+  logic [3:0] s0_slot_b;
+  logic [3:0] s0_slot_c;
+  logic [1:0] n_sel_a;
+  logic [1:0] n_sel_b;
+  logic       n_sel_c;
+  logic [1:0] n_dir;
+
+  assign s0_base = sub_base(sub_type_of(s0_walk.k));
+  assign s0_slot_a = s0_base + {2'd0, s0_a.own_sub};
+  assign s0_slot_b = s0_base + {2'd0, s0_b.own_sub};
+  assign s0_slot_c = s0_base + {2'd0, s0_c.own_sub};
+
   always_ff @(posedge n_clk) begin
     n_walk <= s0_walk;
     n_a <= s0_a;
     n_b <= s0_b;
     n_c <= s0_c;
     n_ref_inc <= s0_ref_inc;
+    n_sel_a <= (s0_slot_a == 4'd3) ? 2'd0 : ((s0_slot_a == 4'd5) ? 2'd1 : 2'd2);
+    n_sel_b <= (s0_slot_b == 4'd1) ? 2'd0 : ((s0_slot_b == 4'd5) ? 2'd1 : 2'd2);
+    n_sel_c <= (s0_slot_c != 4'd5);
+    case (s0_walk.part)
+      6'd1: n_dir <= 2'd2;
+      6'd2: n_dir <= 2'd1;
+      6'd3: n_dir <= 2'd1;
+      6'd4: n_dir <= 2'd3;
+      default: n_dir <= 2'd0;
+    endcase
   end
 
   // Median from three comparisons made in parallel
@@ -140,10 +164,6 @@ module re_lane_pred
   endfunction
 
   // S1: predictor per reference
-  logic [3:0] own_base;
-
-  assign own_base = sub_base(sub_type_of(n_walk.k));
-
   for (genvar r = 0; r < 4; r++) begin : gen_predict
     nbr_t       a;
     nbr_t       b;
@@ -158,19 +178,13 @@ module re_lane_pred
     logic [25:0] mv;
 
     // Own sub-partitions that can be neighbours: A in slots 3, 5, 7, B in 1, 5, 6, C (or D) in 5, 6
-    logic [3:0] slot_a;
-    logic [3:0] slot_b;
-    logic [3:0] slot_c;
     place_t     own_a;
     place_t     own_b;
     place_t     own_c;
 
-    assign slot_a = own_base + {2'd0, n_a.own_sub};
-    assign slot_b = own_base + {2'd0, n_b.own_sub};
-    assign slot_c = own_base + {2'd0, n_c.own_sub};
-    assign own_a = (slot_a == 4'd3) ? slot_place[3][r] : ((slot_a == 4'd5) ? slot_place[5][r] : slot_place[7][r]);
-    assign own_b = (slot_b == 4'd1) ? slot_place[1][r] : ((slot_b == 4'd5) ? slot_place[5][r] : slot_place[6][r]);
-    assign own_c = (slot_c == 4'd5) ? slot_place[5][r] : slot_place[6][r];
+    assign own_a = (n_sel_a == 2'd0) ? slot_place[3][r] : ((n_sel_a == 2'd1) ? slot_place[5][r] : slot_place[7][r]);
+    assign own_b = (n_sel_b == 2'd0) ? slot_place[1][r] : ((n_sel_b == 2'd1) ? slot_place[5][r] : slot_place[6][r]);
+    assign own_c = n_sel_c ? slot_place[6][r] : slot_place[5][r];
 
     assign a = resolve(n_a, own_a, 2'(r));
     assign b = resolve(n_b, own_b, 2'(r));
@@ -184,14 +198,13 @@ module re_lane_pred
     always_comb begin
       take_dir = 1'b0;
       dir_mv = {a.mvy, a.mvx};
-      case (n_walk.part)
-        6'd1: begin
+      case (n_dir)
+        2'd1: take_dir = match_a;
+        2'd2: begin
           take_dir = match_b;
           dir_mv = {b.mvy, b.mvx};
         end
-        6'd2: take_dir = match_a;
-        6'd3: take_dir = match_a;
-        6'd4: begin
+        2'd3: begin
           take_dir = match_c;
           dir_mv = {c.mvy, c.mvx};
         end

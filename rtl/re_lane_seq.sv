@@ -167,182 +167,178 @@ module re_lane_seq
   assign mt_req = (state == M_BANK) ? (hdr.b_slice ? 4'b1000 : 4'b1111) : step_req;
 
   // Front end: one beat at a time through S0, S1 and S2
-  logic [2:0] fe_phase;
-  logic       fe_done;
-  walk_t      fe_next;
-  walk_t      fe_cur;
+  logic [2:0] front_phase;
+  logic       front_done;
+  walk_t      front_next;
+  walk_t      front_cur;
   logic [2:0] applied [4];
   logic       barrier_ok;
   logic       start;
 
-  assign barrier_ok = !step_first(fe_next) || (fe_next.step == 2'd0) ||
-                      (applied[fe_next.shape] >= {1'b0, fe_next.step});
-  assign start = (state == M_RUN) && !fe_done && (fe_phase == 3'd0) && beat_valid && barrier_ok;
+  assign barrier_ok = !step_first(front_next) || (front_next.step == 2'd0) ||
+                      (applied[front_next.shape] >= {1'b0, front_next.step});
+  assign start = (state == M_RUN) && !front_done && (front_phase == 3'd0) && beat_valid && barrier_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fe_phase <= 3'd0;
-      fe_done <= 1'b0;
-      fe_next <= '0;
+      front_phase <= 3'd0;
+      front_done <= 1'b0;
+      front_next <= '0;
     end else if (state == M_START) begin
-      fe_phase <= 3'd0;
-      fe_done <= 1'b0;
-      fe_next <= '0;
+      front_phase <= 3'd0;
+      front_done <= 1'b0;
+      front_next <= '0;
     end else begin
       if (start) begin
-        fe_phase <= 3'd1;
-        fe_next <= walk_next(fe_next, hdr.b_slice);
-        if (walk_last(fe_next, hdr.b_slice)) begin
-          fe_done <= 1'b1;
+        front_phase <= 3'd1;
+        front_next <= walk_next(front_next, hdr.b_slice);
+        if (walk_last(front_next, hdr.b_slice)) begin
+          front_done <= 1'b1;
         end
-      end else if (fe_phase != 3'd0) begin
-        fe_phase <= (fe_phase == 3'(BEAT_CYCLES - 1)) ? 3'd0 : fe_phase + 3'd1;
+      end else if (front_phase != 3'd0) begin
+        front_phase <= (front_phase == 3'(BEAT_CYCLES - 1)) ? 3'd0 : front_phase + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      fe_cur <= fe_next;
+      front_cur <= front_next;
     end
   end
 
-  assign s0_walk = fe_next;
-  assign s2_walk = fe_cur;
+  assign s0_walk = front_next;
+  assign s2_walk = front_cur;
   assign s0_load = start;
-  assign s1_load = (fe_phase == 3'd1);
-  assign s2_load = (fe_phase == 3'd2);
+  assign s1_load = (front_phase == 3'd1);
+  assign s2_load = (front_phase == 3'd2);
   assign beat_pop = s2_load;
-  assign cap_en = s2_load && (fe_cur.part == 6'd0);
-  assign cap_lst = fe_cur.lst;
+  assign cap_en = s2_load && (front_cur.part == 6'd0);
+  assign cap_lst = front_cur.lst;
 
-  // Step winners: applied one at a time, shapes in order; drains of list-1 elements fill the gaps
-  logic [3:0] ap_pend;
-  logic [1:0] ap_pend_step [4];
-  logic       ap_busy;
-  logic [1:0] ap_shape;
-  logic [1:0] ap_step;
-  logic [2:0] ap_index;
-  logic       ap_active;
-  logic [1:0] ap_pick;
-  logic [1:0] ap_cur_shape;
-  logic [1:0] ap_cur_step;
-  logic [2:0] ap_cur_index;
+  // Step winners: applied one at a time in jobs whose shape and step are registered, so that the
+  // walk data is read without a selection in front. A winner reported while the job slot is free
+  // starts in the next cycle. Drains of list-1 elements run when no apply job does.
+  logic [3:0] apply_pend;
+  logic [1:0] apply_pend_step [4];
+  logic       apply_valid;
+  logic [1:0] apply_shape;
+  logic [1:0] apply_step;
+  logic [2:0] apply_index;
+  logic       apply_last;
+  logic       apply_free;
+  logic [1:0] apply_pick;
 
-  logic [3:0] dr_todo;
-  logic       dr_busy;
-  logic [1:0] dr_shape;
-  logic [1:0] dr_step;
-  logic [2:0] dr_index;
-  logic       dr_active;
-  logic [1:0] dr_pick;
-  logic [1:0] dr_cur_shape;
-  logic [1:0] dr_cur_step;
-  logic [2:0] dr_cur_index;
+  logic [3:0] drain_pend;
+  logic       drain_valid;
+  logic [1:0] drain_shape;
+  logic [1:0] drain_step;
+  logic [2:0] drain_index;
+  logic       drain_active;
+  logic       drain_last;
+  logic [1:0] drain_pick;
 
   always_comb begin
-    ap_pick = 2'd0;
-    dr_pick = 2'd0;
+    apply_pick = 2'd0;
+    drain_pick = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (ap_pend[s]) begin
-        ap_pick = 2'(s);
+      if (apply_pend[s]) begin
+        apply_pick = 2'(s);
       end
-      if (dr_todo[s]) begin
-        dr_pick = 2'(s);
+      if (drain_pend[s]) begin
+        drain_pick = 2'(s);
       end
     end
   end
 
-  // A step winner is applied in the cycle it is reported if nothing waits before it
-  assign ap_active = ap_busy || (ap_pend != 4'd0) || step_done;
-  assign ap_cur_shape = ap_busy ? ap_shape : ((ap_pend != 4'd0) ? ap_pick : step_shape);
-  assign ap_cur_step = ap_busy ? ap_step : ((ap_pend != 4'd0) ? ap_pend_step[ap_pick] : step_index);
-  assign ap_cur_index = ap_busy ? ap_index : 3'd0;
-  assign dr_active = !ap_active && (dr_busy || (dr_todo != 4'd0));
-  assign dr_cur_shape = dr_busy ? dr_shape : dr_pick;
-  assign dr_cur_step = dr_busy ? dr_step : 2'd0;
-  assign dr_cur_index = dr_busy ? dr_index : 3'd0;
+  assign apply_free = !apply_valid || apply_last;
+  assign drain_active = drain_valid && !apply_valid;
 
-  assign el_shape = ap_active ? ap_cur_shape : dr_cur_shape;
-  assign el_step = ap_active ? ap_cur_step : dr_cur_step;
+  assign el_shape = apply_valid ? apply_shape : drain_shape;
+  assign el_step = apply_valid ? apply_step : drain_step;
 
   // Lengths of the winner's updates
   bins_t      sub_bins;
+  logic [5:0] sub_bits;
   logic [2:0] n_sub;
   logic [2:0] n_el;
   logic [2:0] n_sb;
-  logic [2:0] ap_len;
-  logic       ap_last;
-  logic [2:0] dr_len;
-  logic       dr_last;
-
-  logic [5:0] sub_bits;
+  logic [2:0] apply_len;
+  logic [2:0] drain_len;
 
   assign sub_bins = hdr.b_slice ? b_sub_bins(el_sub_type, el_lst) : p_sub_bins(el_sub_type);
   assign sub_bits = sub_bins.bits;
   assign n_sub = (el_shape == 2'd3) ? sub_count(el_sub_type) : 3'd1;
   assign n_el = el_lst ? 3'd0 : n_sub;
   assign n_sb = (el_shape != 2'd3) ? 3'd0 : (hdr.b_slice ? sub_bins.len - 3'd2 : 3'd1);
-  assign ap_len = (n_el > n_sb) ? n_el : ((n_sb == 3'd0) ? 3'd1 : n_sb);
-  assign ap_last = (ap_cur_index == ap_len - 3'd1);
-  assign dr_len = el_lst ? n_sub : 3'd1;
-  assign dr_last = (dr_cur_index == dr_len - 3'd1);
+  assign apply_len = (n_el > n_sb) ? n_el : ((n_sb == 3'd0) ? 3'd1 : n_sb);
+  assign apply_last = apply_valid && (apply_index == apply_len - 3'd1);
+  assign drain_len = el_lst ? n_sub : 3'd1;
+  assign drain_last = drain_active && (drain_index == drain_len - 3'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ap_pend <= 4'd0;
-      ap_busy <= 1'b0;
-      ap_index <= 3'd0;
-      dr_todo <= 4'd0;
-      dr_busy <= 1'b0;
-      dr_index <= 3'd0;
+      apply_pend <= 4'd0;
+      apply_valid <= 1'b0;
+      apply_index <= 3'd0;
+      drain_pend <= 4'd0;
+      drain_valid <= 1'b0;
+      drain_index <= 3'd0;
       for (int s = 0; s < 4; s++) begin
         applied[s] <= 3'd0;
       end
     end else if (state == M_BANK) begin
-      ap_pend <= 4'd0;
-      ap_busy <= 1'b0;
-      dr_todo <= 4'd0;
-      dr_busy <= 1'b0;
+      apply_pend <= 4'd0;
+      apply_valid <= 1'b0;
+      drain_pend <= 4'd0;
+      drain_valid <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         applied[s] <= 3'd0;
       end
     end else begin
-      if (step_done && (ap_busy || (ap_pend != 4'd0))) begin
-        ap_pend[step_shape] <= 1'b1;
-        ap_pend_step[step_shape] <= step_index;
+      // Apply jobs
+      if (apply_valid && !apply_last) begin
+        apply_index <= apply_index + 3'd1;
       end
-      if (ap_active) begin
-        if (!ap_busy) begin
-          ap_pend[ap_pick] <= 1'b0;
-          ap_shape <= ap_cur_shape;
-          ap_step <= ap_cur_step;
-        end
-        ap_busy <= !ap_last;
-        ap_index <= ap_last ? 3'd0 : ap_cur_index + 3'd1;
-        if (ap_last) begin
-          applied[ap_cur_shape] <= {1'b0, ap_cur_step} + 3'd1;
-          if (hdr.b_slice && (ap_cur_step == steps_of(ap_cur_shape))) begin
-            dr_todo[ap_cur_shape] <= 1'b1;
-          end
+      if (apply_last) begin
+        applied[apply_shape] <= {1'b0, apply_step} + 3'd1;
+        if (hdr.b_slice && (apply_step == steps_of(apply_shape))) begin
+          drain_pend[apply_shape] <= 1'b1;
         end
       end
-      if (dr_active) begin
-        if (!dr_busy) begin
-          dr_shape <= dr_pick;
-          dr_step <= 2'd0;
-        end
-        dr_index <= dr_last ? 3'd0 : dr_cur_index + 3'd1;
-        if (dr_last) begin
-          dr_step <= dr_cur_step + 2'd1;
-          if (dr_cur_step == steps_of(dr_cur_shape)) begin
-            dr_busy <= 1'b0;
-            dr_todo[dr_cur_shape] <= 1'b0;
-          end else begin
-            dr_busy <= 1'b1;
-          end
+      if (apply_free) begin
+        apply_index <= 3'd0;
+        if (apply_pend != 4'd0) begin
+          apply_valid <= 1'b1;
+          apply_shape <= apply_pick;
+          apply_step <= apply_pend_step[apply_pick];
+          apply_pend[apply_pick] <= 1'b0;
         end else begin
-          dr_busy <= 1'b1;
+          apply_valid <= step_done;
+          apply_shape <= step_shape;
+          apply_step <= step_index;
+        end
+      end
+      if (step_done && (!apply_free || (apply_pend != 4'd0))) begin
+        apply_pend[step_shape] <= 1'b1;
+        apply_pend_step[step_shape] <= step_index;
+      end
+
+      // Drain jobs, step by step through a shape
+      if (!drain_valid && (drain_pend != 4'd0)) begin
+        drain_valid <= 1'b1;
+        drain_shape <= drain_pick;
+        drain_step <= 2'd0;
+        drain_index <= 3'd0;
+      end
+      if (drain_active) begin
+        drain_index <= drain_last ? 3'd0 : drain_index + 3'd1;
+        if (drain_last) begin
+          drain_step <= drain_step + 2'd1;
+          if (drain_step == steps_of(drain_shape)) begin
+            drain_valid <= 1'b0;
+            drain_pend[drain_shape] <= 1'b0;
+          end
         end
       end
     end
@@ -351,7 +347,7 @@ module re_lane_seq
   // State updater ports
   logic [2:0] up_index;
 
-  assign up_index = ap_active ? ap_cur_index : dr_cur_index;
+  assign up_index = apply_valid ? apply_index : drain_index;
 
   always_comb begin
     upd_valid = 1'b0;
@@ -364,17 +360,17 @@ module re_lane_seq
     upd.ay = el_ay[up_index[1:0]];
     upd.incx = el_inc[up_index[1:0]].incx;
     upd.incy = el_inc[up_index[1:0]].incy;
-    if (ap_active) begin
-      upd_valid = (ap_cur_index < n_el);
-      upd.ref_en = (ap_cur_index == 3'd0) && (hdr.nref0 != 2'd0);
-    end else if (dr_active) begin
+    if (apply_valid) begin
+      upd_valid = (apply_index < n_el);
+      upd.ref_en = (apply_index == 3'd0) && (hdr.nref0 != 2'd0);
+    end else if (drain_active) begin
       upd_valid = el_lst;
-      upd.ref_en = (dr_cur_index == 3'd0) && (hdr.nref1 != 2'd0);
+      upd.ref_en = (drain_index == 3'd0) && (hdr.nref1 != 2'd0);
     end
   end
 
   always_comb begin
-    sb_valid = ap_active && (ap_cur_index < n_sb);
+    sb_valid = apply_valid && (apply_index < n_sb);
     sb_en = 4'd0;
     sb_bin = 4'd0;
     if (!hdr.b_slice) begin
@@ -382,7 +378,7 @@ module re_lane_seq
         sb_en[i] = (3'(i) < sub_bins.len);
         sb_bin[i] = sub_bits[i];
       end
-    end else if (ap_cur_index == 3'd0) begin
+    end else if (apply_index == 3'd0) begin
       sb_en[0] = 1'b1;
       sb_bin[0] = sub_bits[0];
       sb_en[1] = 1'b1;
@@ -391,7 +387,7 @@ module re_lane_seq
       sb_bin[sub_bits[1] ? 2 : 3] = sub_bits[2];
     end else begin
       sb_en[3] = 1'b1;
-      sb_bin[3] = sub_bits[ap_cur_index + 3'd2];
+      sb_bin[3] = sub_bits[apply_index + 3'd2];
     end
   end
 
@@ -404,8 +400,8 @@ module re_lane_seq
   end
 
   // Every bank final, so that the fourth beat may leave
-  assign final_ok = (shape_ready == 4'hF) && (mt_done == 4'hF) && pre_done && !ap_active &&
-                    !ap_busy && !dr_busy && (dr_todo == 4'd0) && (ap_pend == 4'd0);
+  assign final_ok = (shape_ready == 4'hF) && (mt_done == 4'hF) && pre_done && !apply_valid &&
+                    (apply_pend == 4'd0) && !drain_valid && (drain_pend == 4'd0);
 
   // Final decision
   logic        fin_valid_q;

@@ -1,0 +1,115 @@
+# Aktobe-RE build: both levels on OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+RTL_DIR ?= $(ROOT)/rtl
+OPENROAD := $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
+
+# Every run takes four threads. DFFHQx4 has no scan twin, so synthesis must not use it. The platform
+# assigns DONT_USE_CELLS, so only make's command line can change the list.
+THREADS := 4
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) \
+       'DONT_USE_CELLS=$(DONT_USE)' RTL_DIR=$(RTL_DIR)
+
+LANE = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD)/re_lane
+TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_top/config.mk WORK_HOME=$(BUILD)/re_top
+LANE_RESULTS := $(BUILD)/re_lane/results/asap7/re_lane/base
+TOP_RESULTS := $(BUILD)/re_top/results/asap7/re_top/base
+LANE_VIEWS := $(BUILD)/re_lane/views
+
+.PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-views lane-redo lane-sdc \
+        top-synth top-floorplan top-place top-cts top-redo top-sdc check lane-ci pictures clean
+
+synth: lane-synth top-synth
+place: lane-place top-place
+
+# Lane
+lane-synth:
+	$(LANE) synth
+
+lane-floorplan:
+	$(LANE) floorplan
+
+lane-place:
+	$(LANE) place
+
+lane-cts:
+	$(LANE) cts
+
+# After a change to the constraints: the synthesis database takes them in again, and every later
+# stage reruns from the floorplan.
+lane-sdc:
+	$(LANE) do-1_synth
+
+top-sdc:
+	$(TOP) do-1_synth
+
+# Restart one stage of a level: make lane-redo STAGE=place
+lane-redo:
+	$(LANE) clean_$(STAGE) $(STAGE)
+
+top-redo:
+	$(TOP) clean_$(STAGE) $(STAGE)
+
+# Lane views for the top, one session a corner, from the placed database for now
+LANE_VIEW_SOURCE ?= 3_place
+lane-views:
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
+	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS) \
+	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Built only when missing, so that the top never sets off a lane run of its own
+$(LANE_VIEWS)/re_lane.lef:
+	$(MAKE) lane-place
+	$(MAKE) lane-views
+
+# Top. The lane's views are built when missing; after a lane change, run make lane-views.
+top-synth: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) synth
+
+top-floorplan: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) floorplan
+
+top-place: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) place
+
+top-cts: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) cts
+
+# Floorplan and scan targets of both placed levels
+check:
+	CHECK_LEVEL=re_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=$(ROOT)/flow/re_lane/config.mk \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+	CHECK_LEVEL=re_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(ROOT)/flow/re_top/config.mk \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+# CI: the lane from a clean checkout through global placement, as fast as the flow goes (no timing
+# repair at the floorplan, no timing- or routability-driven placement), then both checks.
+LANE_CI = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD)/re_lane_ci \
+          GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 REMOVE_ABC_BUFFERS=1
+LANE_CI_ODB := $(BUILD)/re_lane_ci/results/asap7/re_lane/base/3_3_place_gp.odb
+
+lane-ci:
+	$(LANE_CI) 3_3_place_gp
+	for mode in func shift; do \
+	  $(LANE_CI) run RUN_SCRIPT=$(ROOT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
+	    CHECK_ODB=$(LANE_CI_ODB) CHECK_SDC=constraints/re_lane_$$mode.sdc || exit 1; \
+	done
+	CHECK_LEVEL=re_lane CHECK_ODB=$(LANE_CI_ODB) CHECK_CONFIG=$(ROOT)/flow/re_lane/config.mk \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+# Layout pictures for runs/
+PICTURES := $(ROOT)/runs/re_lane_place.png $(ROOT)/runs/re_top_place.png
+pictures: $(PICTURES)
+
+$(ROOT)/runs/%_place.png: $(BUILD)/%/results/asap7/%/base/3_place.odb
+	PICTURE_ODB=$< PICTURE_SHAPES=$(BUILD)/$*/picture.txt \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/scripts/picture_dump.tcl
+	klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd shapes=$(BUILD)/$*/picture.txt -rd png=$@
+
+clean:
+	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci

@@ -1,0 +1,63 @@
+# re_lane, hardened lane partition
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+
+export PLATFORM = asap7
+export DESIGN_NAME = re_lane
+export DESIGN_NICKNAME = re_lane
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(wildcard $(RTL_DIR)/re_tables_pkg.sv) \
+                       $(sort $(wildcard $(RTL_DIR)/re_lane*.sv)) \
+                       $(RTL_DIR)/re_sram_128x64.sv \
+                       $(RTL_DIR)/re_clk_gate.sv
+export SDC_FILE = $(PROJECT_ROOT)/flow/re_lane/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Synthesis maps at the slow corner. ABC's area script maps for delay, and with SLVT open to
+# the repair the lane left -78 ps at placement, against -271 ps with the speed script and LVT
+# and RVT alone. LVT comes first, so the flops and clock buffers are LVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+# The context run tables (up to 1024 x 7) are ROMs, mapped to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Line SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Slow and fast corners for every timing step
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan (doc/floorplan.rst)
+export DIE_AREA = 0 0 155.304 107.46
+export CORE_AREA = 1.08 1.08 154.224 106.38
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins_lane.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place_lane.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_lane.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post.tcl
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+
+# Clock tree and repair
+# Hold inside the lane reads a few ps worse in the flat timing of the top than alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl

@@ -1,0 +1,3 @@
+# Flow constraints: the functional mode with scan_en left free
+set ::flow_scan 1
+source constraints/re_lane_func.sdc

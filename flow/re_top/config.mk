@@ -1,0 +1,75 @@
+# re_top, subsystem top with four hardened lanes
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/re_lane/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = re_top
+export DESIGN_NICKNAME = re_top
+
+# Synthesis; the lanes and the sensor are black boxes from their Liberty views.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out $(RTL_DIR)/re_lane% $(RTL_DIR)/re_sram_128x64.sv, \
+                         $(sort $(wildcard $(RTL_DIR)/re_*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/flow/re_top/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Synthesis maps at the slow corner. ABC's area script maps for delay, and with SLVT open to
+# the repair the lane left -78 ps at placement, against -271 ps with the speed script and LVT
+# and RVT alone. LVT comes first, so the flops and clock buffers are LVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Lanes, staging SRAMs and the thermal sensor
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PROJECT_ROOT)/views/thermal_sensor.lef \
+                         $(LANE_VIEWS)/re_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PROJECT_ROOT)/views/thermal_sensor_ss.lib \
+                         $(LANE_VIEWS)/re_lane_slow.lib
+
+# Slow and fast corners for every timing step
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PROJECT_ROOT)/views/thermal_sensor_ss.lib $(LANE_VIEWS)/re_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PROJECT_ROOT)/views/thermal_sensor_ff.lib $(LANE_VIEWS)/re_lane_fast.lib
+
+# Floorplan (doc/floorplan.rst): an L in a 2:1 box, the north-east notch cut from the die
+export DIE_AREA = 0 0 519.48 0 519.48 142.83 311.688 142.83 311.688 259.74 0 259.74
+export CORE_AREA = 1.08 1.08 518.4 1.08 518.4 141.75 310.608 141.75 310.608 258.66 1.08 258.66
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place_top.tcl
+export TOP_LANE_CHANNEL_X = 12
+export TOP_LANE_CHANNEL_Y = 11
+export TOP_SENSOR_HALO = 4
+export TOP_SRAM_CHANNEL = 14
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell_top.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post.tcl
+export SCAN_CHAINS = 16:clk 17:clk 18:hclk 19:sens_clk
+export SCAN_ASYNC_PORTS = rst_n sens_rst_n
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+
+# Final report: M8 and M9 carry only the grid, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_rc.tcl
+export GDS_ALLOW_EMPTY = fakeram.* thermal_sensor

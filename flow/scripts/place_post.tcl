@@ -1,0 +1,2 @@
+# Supply pins of the repair and port buffers added since the grid was built
+global_connect
