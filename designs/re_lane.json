@@ -51,7 +51,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",

@@ -229,7 +229,6 @@ module re_lane_cost
 
   // Multipliers: A takes references 0 then 2, B takes 1 then 3, and A serves the shape J in between
   logic              mul_second;
-  logic              shape_job;
   logic [1:0]        job_shape;
 
   logic              a1_valid;
@@ -238,7 +237,6 @@ module re_lane_cost
   logic [24:0]       a1_lo;
   logic [23:0]       a1_hi;
   logic [19:0]       a1_d;
-  logic              b1_valid;
   logic [1:0]        b1_ref;
   logic [24:0]       b1_lo;
   logic [23:0]       b1_hi;
@@ -293,13 +291,11 @@ module re_lane_cost
     if (!rst_n) begin
       a1_valid <= 1'b0;
       a1_shape <= 1'b0;
-      b1_valid <= 1'b0;
       a2_valid <= 1'b0;
       a2_shape <= 1'b0;
     end else begin
       a1_valid <= acc_valid || mul_second;
       a1_shape <= job_issue;
-      b1_valid <= acc_valid || mul_second;
       a2_valid <= a1_valid;
       a2_shape <= a1_shape;
     end
@@ -482,7 +478,6 @@ module re_lane_cost
     job_shape <= pick;
   end
 
-  assign shape_job = job_issue;
 
   logic [1:0] a1_job;
   logic [1:0] a2_job;

@@ -93,6 +93,30 @@ module re_lane_pred
   assign s0_slot_b = s0_base + {2'd0, s0_b.own_sub};
   assign s0_slot_c = s0_base + {2'd0, s0_c.own_sub};
 
+  // Matches with each reference and the B/C substitution are known from the neighbours already
+  logic [3:0] s0_match_a;
+  logic [3:0] s0_match_b;
+  logic [3:0] s0_match_c;
+  logic [3:0] n_match_a;
+  logic [3:0] n_match_b;
+  logic [3:0] n_match_c;
+  logic       n_only_a;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      s0_match_a[r] = s0_a.own || (s0_a.used && (s0_a.ref_idx == 2'(r)));
+      s0_match_b[r] = s0_b.own || (s0_b.used && (s0_b.ref_idx == 2'(r)));
+      s0_match_c[r] = s0_c.own || (s0_c.used && (s0_c.ref_idx == 2'(r)));
+    end
+  end
+
+  always_ff @(posedge n_clk) begin
+    n_match_a <= s0_match_a;
+    n_match_b <= s0_match_b;
+    n_match_c <= s0_match_c;
+    n_only_a <= !s0_b.avail && !s0_c.avail && s0_a.avail;
+  end
+
   always_ff @(posedge n_clk) begin
     n_walk <= s0_walk;
     n_a <= s0_a;
@@ -190,9 +214,9 @@ module re_lane_pred
     assign b = resolve(n_b, own_b, 2'(r));
     assign c = resolve(n_c, own_c, 2'(r));
 
-    assign match_a = a.used && (a.ref_idx == 2'(r));
-    assign match_b = b.used && (b.ref_idx == 2'(r));
-    assign match_c = c.used && (c.ref_idx == 2'(r));
+    assign match_a = n_match_a[r];
+    assign match_b = n_match_b[r];
+    assign match_c = n_match_c[r];
 
     // Directional rules of the 16x8 and 8x16 partitions
     always_comb begin
@@ -219,7 +243,7 @@ module re_lane_pred
     logic       mc;
     logic [1:0] hits;
 
-    assign only_a = !b.avail && !c.avail && a.avail;
+    assign only_a = n_only_a;
     assign bm = only_a ? a : b;
     assign cm = only_a ? a : c;
     assign mb = only_a ? match_a : match_b;
@@ -244,8 +268,14 @@ module re_lane_pred
     end
   end
 
+  // The beat's vectors are taken from the FIFO head at S1, so that S2 starts from registers
+  logic [3:0][25:0] p_mv;
+
   always_ff @(posedge p_clk) begin
     p_walk <= n_walk;
+    for (int r = 0; r < 4; r++) begin
+      p_mv[r] <= {beat_words[48 * r + 14 +: 12], beat_words[48 * r +: 14]};
+    end
   end
 
   // Each slot takes its vectors at S2 and its saturated absolute mvds one cycle later from the mvd
@@ -293,8 +323,8 @@ module re_lane_pred
     logic [11:0]        mvy;
 
     // Both differences at once, so that the absolute value is one select
-    assign mvx = beat_words[48 * r +: 14];
-    assign mvy = beat_words[48 * r + 14 +: 12];
+    assign mvx = p_mv[r][13:0];
+    assign mvy = p_mv[r][25:14];
     assign dx = $signed({mvx[13], mvx}) - $signed({pmv[r][13], pmv[r][13:0]});
     assign nx = $signed({pmv[r][13], pmv[r][13:0]}) - $signed({mvx[13], mvx});
     assign dy = $signed({mvy[11], mvy}) - $signed({pmv[r][25], pmv[r][25:14]});

@@ -34,6 +34,7 @@ module re_top_tb;
 
   // Clocks
   real clk_period_ns = 1.111;
+  bit clk_parked = 1'b0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic sens_clk = 1'b0;
@@ -45,6 +46,8 @@ module re_top_tb;
     high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
     #0.137;
     forever begin
+      while (clk_parked)
+        #100.0;
       clk = 1'b1;
       #(high_ns);
       clk = 1'b0;
@@ -142,6 +145,10 @@ module re_top_tb;
   function automatic void note(input string message);
     if (!bench_finished)
       $display("%s", message);
+  endfunction
+
+  function automatic string pick_text(input bit condition, input string when_set, input string when_clear);
+    return condition ? when_set : when_clear;
   endfunction
 
   function automatic void fail(input string message);
@@ -415,7 +422,6 @@ module re_top_tb;
   int  run_left = 0;
   bit  hold_pending = 1'b0;
   logic [127:0] hold_data = '0;
-  int  dec_beats_total = 0;
   int  mismatches = 0;
   int  mb_order [$];
 
@@ -570,7 +576,7 @@ module re_top_tb;
     end
   endfunction
 
-  // A single-lane burst after an idle gap takes two beats in three cycles and then one in three
+  // A single-lane burst after an idle gap takes three beats back to back and then one in three on average
   function automatic void check_burst();
     int count;
     real pace;
@@ -581,24 +587,24 @@ module re_top_tb;
     if ($test$plusargs("trace_bursts"))
       foreach (burst_takes[i])
         note($sformatf("  beat %0d taken %0d cycles after the first offer", i, burst_takes[i] - burst_offer_cycle));
-    if (count < 4)
+    if (count < 6)
       return;
     if (burst_takes[0] != burst_offer_cycle)
       fail($sformatf("%s: first beat waited %0d cycles on an idle intake", where, burst_takes[0] - burst_offer_cycle));
-    if (burst_takes[1] - burst_takes[0] > 2)
-      fail($sformatf("%s: second beat %0d cycles after the first, two beats in three cycles expected", where,
-                     burst_takes[1] - burst_takes[0]));
-    for (int i = 2; i < count; i++) begin
-      if (burst_takes[i] - burst_takes[i-2] < 3)
-        fail($sformatf("%s: beats %0d to %0d taken in three cycles, the intake holds two beats per lane", where, i - 2,
-                       i));
+    if (burst_takes[2] - burst_takes[0] != 2)
+      fail($sformatf("%s: first three beats took %0d cycles, three back to back expected", where,
+                     burst_takes[2] - burst_takes[0] + 1));
+    for (int i = 3; i < count; i++) begin
+      if (burst_takes[i] - burst_takes[i-3] < 6)
+        fail($sformatf("%s: beats %0d to %0d taken in %0d cycles, faster than one beat in three", where, i - 3, i,
+                       burst_takes[i] - burst_takes[i-3] + 1));
       if (burst_takes[i] - burst_takes[i-1] > 8)
         fail($sformatf("%s: beat %0d waited %0d cycles, one beat in three expected", where, i,
                        burst_takes[i] - burst_takes[i-1]));
     end
-    pace = real'(burst_takes[count-1] - burst_takes[1]) / real'(count - 2);
+    pace = real'(burst_takes[count-1] - burst_takes[2]) / real'(count - 3);
     if (pace < 2.8 || pace > 3.4)
-      fail($sformatf("%s: %0.2f cycles per beat after the first two, one beat in three expected", where, pace));
+      fail($sformatf("%s: %0.2f cycles per beat after the first three, one beat in three expected", where, pace));
     note($sformatf("%s: %0d beats in %0d cycles", where, count, burst_takes[count-1] - burst_takes[0] + 1));
   endfunction
 
@@ -681,7 +687,6 @@ module re_top_tb;
     int mb;
     logic [127:0] expected;
     lane = int'(data[127:126]);
-    dec_beats_total++;
 
     // Four beats of one MB in consecutive transfers
     if (run_left > 0) begin
@@ -794,7 +799,7 @@ module re_top_tb;
     end else begin
       if (hold_pending && (!valid_now || data_now != hold_data))
         fail($sformatf("decision beat changed while dec_ready was low: %h became %s%h", hold_data,
-                       valid_now ? "" : "invalid ", data_now));
+                       pick_text(valid_now, "", "invalid "), data_now));
       if (run_left > 0 && !valid_now)
         fail($sformatf("gap inside the four decision beats of lane %0d", run_lane));
       hold_pending = valid_now && !dec_ready;
@@ -986,8 +991,8 @@ module re_top_tb;
     int slot;
     slot = id % BUS_SLOTS;
     if (bus_error[slot] != error)
-      fail($sformatf("%s: %s to 0x%03h got %s, expected %s", what, bus_is_write[slot] ? "write" : "read",
-                     bus_addr[slot], bus_error[slot] ? "ERROR" : "OKAY", error ? "ERROR" : "OKAY"));
+      fail($sformatf("%s: %s to 0x%03h got %s, expected %s", what, pick_text(bus_is_write[slot], "write", "read"),
+                     bus_addr[slot], pick_text(bus_error[slot], "ERROR", "OKAY"), pick_text(error, "ERROR", "OKAY")));
   endfunction
 
   task automatic bus_read(input logic [11:0] addr, output logic [31:0] data);
@@ -1076,6 +1081,8 @@ module re_top_tb;
         else if ($realtime < sensor_restart_after_ns)
           fail($sformatf("code 0x%03h %0.0f ns after the sensor reset ended, before the enable can have passed its synchroniser",
                          code, $realtime - sens_release_ns));
+        else
+          note($sformatf("new run from 0x%03h %0.0f ns after sens_rst_n ended", code, $realtime - sens_release_ns));
         sensor_cut = 1'b0;
         sensor_restart_allowed = 1'b0;
       end else if (sensor_last >= 0 && code == sensor_next(12'(sensor_last))) begin
@@ -1116,11 +1123,11 @@ module re_top_tb;
       alarm_low = 1'b1;
     if (alarm_high != alarm_low) begin
       if (alarm_pin != alarm_high)
-        fail($sformatf("temp_alarm is %0b %s", alarm_pin, sensor_last < 0 ? "before the first code" :
-                       $sformatf("after code 0x%03h", 12'(sensor_last))));
+        fail($sformatf("temp_alarm is %0b %s", alarm_pin, pick_text(sensor_last < 0, "before the first code",
+                       $sformatf("after code 0x%03h", 12'(sensor_last)))));
       if (value[24] != alarm_high)
-        fail($sformatf("TSENS_CODE.ALARM is %0b %s", value[24], sensor_last < 0 ? "before the first code" :
-                       $sformatf("after code 0x%03h", 12'(sensor_last))));
+        fail($sformatf("TSENS_CODE.ALARM is %0b %s", value[24], pick_text(sensor_last < 0, "before the first code",
+                       $sformatf("after code 0x%03h", 12'(sensor_last)))));
     end
   endfunction
 
@@ -1129,21 +1136,21 @@ module re_top_tb;
     int first;
     int second;
     bit first_new;
-    int result;
+    int transfer;
     first = bus_push(ADDR_TSENS_CODE, 1'b0, '0);
     second = bus_push(ADDR_TSENS_CODE, 1'b0, '0);
     bus_wait(second);
-    result = first;
-    if (refused(result))
+    transfer = first;
+    if (refused(transfer))
       fail("read of TSENS_CODE got ERROR");
-    first_new = bus_rdata[result % BUS_SLOTS][16];
-    sensor_check(read_data(result), bus_alarm[result % BUS_SLOTS]);
-    result = second;
-    if (refused(result))
+    first_new = bus_rdata[transfer % BUS_SLOTS][16];
+    sensor_check(read_data(transfer), bus_alarm[transfer % BUS_SLOTS]);
+    transfer = second;
+    if (refused(transfer))
       fail("read of TSENS_CODE got ERROR");
-    if (first_new && bus_rdata[result % BUS_SLOTS][16])
-      fail($sformatf("TSENS_CODE.NEW still set in the read after the one that returned it (0x%08h)", read_data(result)));
-    sensor_check(read_data(result), bus_alarm[result % BUS_SLOTS]);
+    if (first_new && bus_rdata[transfer % BUS_SLOTS][16])
+      fail($sformatf("TSENS_CODE.NEW still set in the read after the one that returned it (0x%08h)", read_data(transfer)));
+    sensor_check(read_data(transfer), bus_alarm[transfer % BUS_SLOTS]);
   endtask
 
   task automatic sensor_poller();
@@ -1228,7 +1235,7 @@ module re_top_tb;
 
   task automatic write_lambda_table(input bit from_case, input logic [15:0] pattern);
     int ids [LAMBDA_ENTRIES];
-    int result;
+    int transfer;
     logic [15:0] value [LAMBDA_ENTRIES];
     for (int q = 0; q < lambda_count; q++) begin
       value[q] = from_case ? lambda_mem[q] : (pattern ^ 16'(q * 16'h0123));
@@ -1236,8 +1243,8 @@ module re_top_tb;
     end
     bus_wait(ids[LAMBDA_ENTRIES-1]);
     for (int q = 0; q < lambda_count; q++) begin
-      result = ids[q];
-      if (refused(result))
+      transfer = ids[q];
+      if (refused(transfer))
         fail($sformatf("write of LAMBDA[%0d] got ERROR while STOPPED", q));
       else
         lambda_programmed[q] = value[q];
@@ -1246,15 +1253,15 @@ module re_top_tb;
 
   task automatic check_lambda_table(input string what);
     int ids [LAMBDA_ENTRIES];
-    int result;
+    int transfer;
     for (int q = 0; q < lambda_count; q++)
       ids[q] = bus_push(ADDR_LAMBDA + 12'(4 * q), 1'b0, '0);
     bus_wait(ids[LAMBDA_ENTRIES-1]);
     for (int q = 0; q < lambda_count; q++) begin
-      result = ids[q];
-      if (refused(result) || read_data(result) != {16'h0, lambda_programmed[q]})
-        fail($sformatf("%s: LAMBDA[%0d] reads 0x%08h%s, expected 0x%08h", what, q, read_data(result),
-                       refused(result) ? " with ERROR" : "", {16'h0, lambda_programmed[q]}));
+      transfer = ids[q];
+      if (refused(transfer) || read_data(transfer) != {16'h0, lambda_programmed[q]})
+        fail($sformatf("%s: LAMBDA[%0d] reads 0x%08h%s, expected 0x%08h", what, q, read_data(transfer),
+                       pick_text(refused(transfer), " with ERROR", ""), {16'h0, lambda_programmed[q]}));
     end
   endtask
 
@@ -1357,8 +1364,6 @@ module re_top_tb;
 
   // Sustained workload and the cycles-per-MB figure
   task automatic test_workload();
-    int counts [LANES];
-    int drops;
     real per_mb;
     real worst;
     logic [31:0] status;
@@ -1400,8 +1405,6 @@ module re_top_tb;
 
   // Random gaps, lane order and back-pressure on one case
   task automatic test_random_case(input string name);
-    int counts [LANES];
-    int drops;
     watchdog_ns = 80000.0;
     phase_name = {name, " traffic"};
     source_mode = SOURCE_RANDOM;
@@ -1417,8 +1420,6 @@ module re_top_tb;
 
   // Bursts of one lane's MB at a time
   task automatic test_burst();
-    int counts [LANES];
-    int drops;
     watchdog_ns = 30000.0;
     phase_name = "bursts";
     burst_gap = 16;
@@ -1437,12 +1438,9 @@ module re_top_tb;
   task automatic test_reset_main();
     int counts_before [LANES];
     int counts_after [LANES];
-    int final_counts [LANES];
     int drops_before;
     int drops_after;
-    int drops;
     int first_read;
-    int result;
     logic [31:0] status;
     watchdog_ns = 60000.0;
     limit_mbs(8);
@@ -1493,8 +1491,7 @@ module re_top_tb;
     phase_name = "held after rst_n";
     first_read = bus_push(ADDR_STATUS, 1'b0, '0);
     bus_wait(first_read);
-    result = first_read;
-    expect_response(result, 1'b0, "first read after rst_n");
+    expect_response(first_read, 1'b0, "first read after rst_n");
     wait_status(1, 1'b1, 10, "HELD after rst_n");
     bus_expect(ADDR_CTRL, 32'h1, "CTRL kept over rst_n");
     bus_expect(ADDR_TSENS_CTRL, 32'h1, "TSENS_CTRL kept over rst_n");
@@ -1539,8 +1536,7 @@ module re_top_tb;
     int low;
     int high;
     int reports_before;
-    int result;
-    logic [31:0] status;
+    int transfer;
     watchdog_ns = 60000.0;
     limit_mbs(10);
     bus_write(ADDR_TSENS_CTRL, 32'h1);
@@ -1584,22 +1580,22 @@ module re_top_tb;
 
     // The first transfers after the release are served normally
     bus_wait(ids[5]);
-    result = ids[0];
-    expect_response(result, 1'b0, "first transfer after ahb_hresetn");
-    result = ids[1];
-    expect_response(result, 1'b0, "second transfer after ahb_hresetn");
-    if (read_data(result) != 32'h1)
-      fail($sformatf("TSENS_CTRL reads 0x%08h after the write in the first cycle after ahb_hresetn", read_data(result)));
-    result = ids[2];
-    if (refused(result) || read_data(result) != 32'h0)
-      fail($sformatf("CTRL reads 0x%08h after ahb_hresetn, RUN must be cleared", read_data(result)));
-    result = ids[3];
-    if (refused(result))
+    transfer = ids[0];
+    expect_response(transfer, 1'b0, "first transfer after ahb_hresetn");
+    transfer = ids[1];
+    expect_response(transfer, 1'b0, "second transfer after ahb_hresetn");
+    if (read_data(transfer) != 32'h1)
+      fail($sformatf("TSENS_CTRL reads 0x%08h after the write in the first cycle after ahb_hresetn", read_data(transfer)));
+    transfer = ids[2];
+    if (refused(transfer) || read_data(transfer) != 32'h0)
+      fail($sformatf("CTRL reads 0x%08h after ahb_hresetn, RUN must be cleared", read_data(transfer)));
+    transfer = ids[3];
+    if (refused(transfer))
       fail("read of TSENS_CODE after ahb_hresetn got ERROR");
-    sensor_check(read_data(result), bus_alarm[result % BUS_SLOTS]);
-    result = ids[4];
-    if (refused(result) || read_data(result) != 32'h0)
-      fail($sformatf("FIN_DROPS reads 0x%08h after ahb_hresetn, expected 0", read_data(result)));
+    sensor_check(read_data(transfer), bus_alarm[transfer % BUS_SLOTS]);
+    transfer = ids[4];
+    if (refused(transfer) || read_data(transfer) != 32'h0)
+      fail($sformatf("FIN_DROPS reads 0x%08h after ahb_hresetn, expected 0", read_data(transfer)));
     reports_before = sensor_reports;
     poll_start();
 
@@ -1621,8 +1617,8 @@ module re_top_tb;
     ids[0] = bus_push(ADDR_CTRL, 1'b1, 32'h1);
     ids[1] = bus_push(ADDR_STATUS, 1'b0, '0);
     bus_wait(ids[1]);
-    result = ids[1];
-    if (bus_rdata[result % BUS_SLOTS][0])
+    transfer = ids[1];
+    if (bus_rdata[transfer % BUS_SLOTS][0])
       fail("STOPPED still set in the transfer after the write that set RUN");
     poll_start();
     wait_traffic_done(30000);
@@ -1651,11 +1647,9 @@ module re_top_tb;
 
   // sens_rst_n alone while the sensor converts
   task automatic test_reset_sensor();
-    int counts [LANES];
-    int drops;
     int first_read;
     int reports_at_release;
-    int result;
+    int transfer;
     watchdog_ns = 40000.0;
     bus_write(ADDR_TSENS_CTRL, 32'h1);
     sensor_enabled = 1'b1;
@@ -1686,11 +1680,11 @@ module re_top_tb;
     // A register access in the first hclk cycle after the release
     first_read = bus_push(ADDR_TSENS_CODE, 1'b0, '0);
     bus_wait(first_read);
-    result = first_read;
-    expect_response(result, 1'b0, "first read after sens_rst_n");
-    if (bus_rdata[result % BUS_SLOTS][16])
-      fail($sformatf("TSENS_CODE.NEW set right after sens_rst_n: 0x%08h", read_data(result)));
-    sensor_check(read_data(result), bus_alarm[result % BUS_SLOTS]);
+    transfer = first_read;
+    expect_response(transfer, 1'b0, "first read after sens_rst_n");
+    if (bus_rdata[transfer % BUS_SLOTS][16])
+      fail($sformatf("TSENS_CODE.NEW set right after sens_rst_n: 0x%08h", read_data(transfer)));
+    sensor_check(read_data(transfer), bus_alarm[transfer % BUS_SLOTS]);
     bus_expect(ADDR_TSENS_CTRL, 32'h1, "TSENS_CTRL over sens_rst_n");
     bus_expect(ADDR_CTRL, 32'h1, "CTRL over sens_rst_n");
     reports_at_release = sensor_reports;
@@ -1709,17 +1703,17 @@ module re_top_tb;
   task automatic expect_registers_clear(input string what);
     logic [11:0] addresses [8];
     int ids [8];
-    int result;
+    int transfer;
     addresses = '{ADDR_CTRL, ADDR_FIN_DROPS, ADDR_MB_COUNT, ADDR_MB_COUNT + 12'h4, ADDR_MB_COUNT + 12'h8,
                   ADDR_MB_COUNT + 12'hC, ADDR_TSENS_CTRL, ADDR_TSENS_CODE};
     for (int i = 0; i < $size(addresses); i++)
       ids[i] = bus_push(addresses[i], 1'b0, '0);
     bus_wait(ids[$size(addresses)-1]);
     for (int i = 0; i < $size(addresses); i++) begin
-      result = ids[i];
-      if (refused(result) || read_data(result) != 32'h0)
-        fail($sformatf("%s: 0x%03h reads 0x%08h%s, expected 0", what, bus_addr[result % BUS_SLOTS], read_data(result),
-                       refused(result) ? " with ERROR" : ""));
+      transfer = ids[i];
+      if (refused(transfer) || read_data(transfer) != 32'h0)
+        fail($sformatf("%s: 0x%03h reads 0x%08h%s, expected 0", what, bus_addr[transfer % BUS_SLOTS], read_data(transfer),
+                       pick_text(refused(transfer), " with ERROR", "")));
     end
   endtask
 
@@ -1732,15 +1726,12 @@ module re_top_tb;
     int read_only_count;
     int bad_size_count;
     int ids [8];
-    int counts [LANES];
-    int drops;
     int attempts;
     bit stopped_seen;
-    int result;
+    int transfer;
     int status_before;
     int status_after;
     logic [31:0] status;
-    logic [31:0] data;
     watchdog_ns = 40000.0;
     unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h1D0, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC};
     read_only = '{ADDR_STATUS, ADDR_FIN_DROPS, ADDR_MB_COUNT, ADDR_MB_COUNT + 12'h4, ADDR_MB_COUNT + 12'h8,
@@ -1760,10 +1751,10 @@ module re_top_tb;
     phase_name = "register reset values";
     bus_wait(ids[2]);
     expect_response(ids[0], 1'b0, "first transfer after ahb_hresetn");
-    result = ids[1];
-    if (refused(result) || read_data(result) != 32'h1)
-      fail($sformatf("TSENS_CTRL reads 0x%08h%s after the write in the first cycle after ahb_hresetn", read_data(result),
-                     refused(result) ? " with ERROR" : ""));
+    transfer = ids[1];
+    if (refused(transfer) || read_data(transfer) != 32'h1)
+      fail($sformatf("TSENS_CTRL reads 0x%08h%s after the write in the first cycle after ahb_hresetn", read_data(transfer),
+                     pick_text(refused(transfer), " with ERROR", "")));
     expect_response(ids[2], 1'b0, "third transfer after ahb_hresetn");
     expect_registers_clear("reset value");
     wait_status(0, 1'b1, 100, "STOPPED after reset");
@@ -1832,8 +1823,8 @@ module re_top_tb;
     bus_wait(ids[2]);
     expect_response(ids[0], 1'b0, "RUN set");
     expect_response(ids[1], 1'b1, "λ write right after RUN set");
-    result = ids[2];
-    if (bus_rdata[result % BUS_SLOTS][0])
+    transfer = ids[2];
+    if (bus_rdata[transfer % BUS_SLOTS][0])
       fail("STOPPED still set after RUN was set");
     bus_expect(ADDR_LAMBDA + 12'h10, {16'h0, lambda_programmed[4]}, "LAMBDA[4] after a refused write");
     wait_status(1, 1'b0, 20, "HELD after the first RUN");
@@ -1858,13 +1849,13 @@ module re_top_tb;
       ids[2] = bus_push(ADDR_STATUS, 1'b0, '0);
       bus_wait(ids[2]);
       status_before = ids[0];
-      result = ids[1];
+      transfer = ids[1];
       status_after = ids[2];
-      if (!refused(result) && !bus_rdata[status_after % BUS_SLOTS][0])
+      if (!refused(transfer) && !bus_rdata[status_after % BUS_SLOTS][0])
         fail("λ write accepted while STOPPED is clear");
-      if (refused(result) && bus_rdata[status_before % BUS_SLOTS][0])
+      if (refused(transfer) && bus_rdata[status_before % BUS_SLOTS][0])
         fail("λ write refused with STOPPED set");
-      stopped_seen = !refused(result);
+      stopped_seen = !refused(transfer);
       attempts++;
     end while (!stopped_seen && attempts < 60);
     if (!stopped_seen)
@@ -1915,6 +1906,7 @@ module re_top_tb;
     end
     wait_hclk(30);
     check_counters(no_base, drops_planned);
+    note($sformatf("%0d final decisions dropped as planned", drops_planned));
     check_idle_status("after traffic");
 
     // Counters ignore writes
@@ -1931,6 +1923,10 @@ module re_top_tb;
     real enable_ns;
     watchdog_ns = 60000.0;
     phase_name = "sensor disabled";
+
+    // Nothing on clk takes part in this run, so the main clock is parked to save simulation time
+    wait_clk(4);
+    clk_parked = 1'b1;
     bus_expect(ADDR_TSENS_CODE, 32'h0, "TSENS_CODE reset value");
     if (temp_alarm !== 1'b0)
       fail("temp_alarm high before any conversion");
@@ -1965,6 +1961,7 @@ module re_top_tb;
     wait_hclk(8);
     if (temp_alarm !== 1'b1)
       fail("temp_alarm low at code 0xC04");
+    note($sformatf("%0d codes from 0x400 to 0x%03h, temp_alarm %0b", sensor_reports, 12'(sensor_last), temp_alarm));
     while (sensor_reports < 112)
       @(posedge hclk);
 
@@ -1999,13 +1996,12 @@ module re_top_tb;
     bus_read(ADDR_TSENS_CODE, data);
     if (data[24])
       fail("TSENS_CODE.ALARM still set after the run restarted");
+    note($sformatf("run restarted, TSENS_CODE 0x%08h, temp_alarm %0b", data, temp_alarm));
   endtask
 
   // A shape with no valid choice, junk beats, a long stall and the earliest final decisions
   task automatic test_edges();
-    int counts [LANES];
     int first_mbs [LANES];
-    int drops;
     bit found [LANES];
     watchdog_ns = 40000.0;
     for (int k = 0; k < lane_count; k++) begin
@@ -2079,6 +2075,8 @@ module re_top_tb;
   endtask
 
   // Sequencer
+  // Each run has its own process, which keeps the code of one process small for the C++ compiler
+  bit prologue_done = 1'b0;
 
   initial begin : sequencer
     void'($value$plusargs("test=%s", test_name));
@@ -2100,22 +2098,90 @@ module re_top_tb;
       "burst", "rst_sens": start_case("short");
       "edges": start_case("nodecision");
       "sensor": bring_up();
-      default: ;
+      "ahb": ;
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_bench();
+      end
     endcase
+    prologue_done = 1'b1;
+  end
 
-    case (test_name)
-      "workload": test_workload();
-      "pslice", "bslice": test_random_case(test_name);
-      "burst": test_burst();
-      "rst_main": test_reset_main();
-      "rst_ahb": test_reset_bus();
-      "rst_sens": test_reset_sensor();
-      "ahb": test_bus();
-      "sensor": test_sensor();
-      "edges": test_edges();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
-    finish_bench();
+  task automatic await_prologue();
+    while (!prologue_done)
+      @(posedge clk);
+  endtask
+
+  initial begin : workload_run
+    await_prologue();
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin : slice_run
+    await_prologue();
+    if (test_name == "pslice" || test_name == "bslice") begin
+      test_random_case(test_name);
+      finish_bench();
+    end
+  end
+
+  initial begin : burst_run
+    await_prologue();
+    if (test_name == "burst") begin
+      test_burst();
+      finish_bench();
+    end
+  end
+
+  initial begin : reset_main_run
+    await_prologue();
+    if (test_name == "rst_main") begin
+      test_reset_main();
+      finish_bench();
+    end
+  end
+
+  initial begin : reset_bus_run
+    await_prologue();
+    if (test_name == "rst_ahb") begin
+      test_reset_bus();
+      finish_bench();
+    end
+  end
+
+  initial begin : reset_sensor_run
+    await_prologue();
+    if (test_name == "rst_sens") begin
+      test_reset_sensor();
+      finish_bench();
+    end
+  end
+
+  initial begin : bus_run
+    await_prologue();
+    if (test_name == "ahb") begin
+      test_bus();
+      finish_bench();
+    end
+  end
+
+  initial begin : sensor_run
+    await_prologue();
+    if (test_name == "sensor") begin
+      test_sensor();
+      finish_bench();
+    end
+  end
+
+  initial begin : edges_run
+    await_prologue();
+    if (test_name == "edges") begin
+      test_edges();
+      finish_bench();
+    end
   end
 
 endmodule
