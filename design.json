@@ -77,6 +77,7 @@
       "+test=workload",
       "+test=pslice",
       "+test=bslice",
+      "+test=rare",
       "+test=burst",
       "+test=rst_main",
       "+test=rst_ahb",

@@ -136,6 +136,13 @@ Cases
      - 1
      - one partition with no valid candidate in each lane, so one shape
        returns J = 0xFFFFFFFF and the lane still commits
+   * - ``rare``
+     - 20
+     - the same four pictures in every lane: two B pictures in which the MB
+       above-right is the only neighbour of a skip or direct MB that uses a
+       list (list 1, then list 0), a P picture whose mvds are all 0 or 4 so
+       that contexts 46 and 53 reach MPS 0, and a P picture with four
+       references whose 16x16 J lies below every 8x8 alternative
 
 Across ``pslice`` and ``bslice`` every intra mb_type from 0 to 25 is sent.
 In those cases about two in five final decisions carry non-zero values in
@@ -147,7 +154,10 @@ The generator measures what its cases cover and writes nothing if a case
 misses an outcome, an intra mb_type, a block whose 4x4 sub-partitions choose
 different references, a B shape with list 1 before list 0, or a right-edge
 MB whose result changes when the D block is taken from the MB to the left
-instead of the MB above-left.
+instead of the MB above-left. In case ``rare`` it also needs a skip or
+direct MB whose references change without block C, an MB that leaves
+context 46 or 53 at MPS 0, and an MB whose 16x16 J is below every SAD of its
+first 8x8 block.
 
 Running
 -------
@@ -163,3 +173,74 @@ The tables, the checks and the cases are rebuilt with::
 The generator takes about ten seconds. The staging words of one lane are
 written with ``python3 model/lane_words.py tests/cases/pslice 0
 build/<folder>/lane0_words.hex``.
+
+Mutant results
+--------------
+
+The sign-off mutant check draws 30 mutants over the whole design and 20
+more in control logic, and the testbench must catch 26 and 14 of them. On
+the present RTL it catches the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Needed
+   * - all
+     - 26 of 30
+     - 26
+   * - control
+     - 18 of 20
+     - 14
+
+Run ``rare`` catches three mutants that no other run sees: block C's list 1
+reference ignored in the spatial direct prediction of lane 0, bit 3 of the
+rate of an MPS 0 bin stuck at 0 on the context of mvd prefix bins 4 to 8 in
+lane 1, and ``group_end`` taken as true for every 8x8 beat in the
+accumulator of lane 1. The last one lets a stray compare price the 16x16 J
+as reference 2 of the 8x8 sub-type, which wins only when that J is below
+every 8x8 alternative.
+
+Every remaining survivor changes no output under any input sequence, so no
+test can catch it. The tool's proof gives up on a design of this size, and
+we give the reason for each below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it changes no output
+   * - absMvdComp saturated at 41 instead of 33 in the predictor (lane 0)
+     - The stored value is read in two places. The first-bin increment
+       compares the sum of two values against 3 and 32, and the state
+       updater saturates it at 9. Any value above 32 gives the same result
+       in both, whether it is 33 or 41.
+   * - ``apply_index`` of the sequencer without reset (lane 1)
+     - ``apply_valid`` is reset, so the first clock after reset clears
+       ``apply_index``, and nothing reads it before an apply job starts.
+   * - ``shape_ready[0]`` held at 1 in the OR that sets it (lane 3)
+     - The bit then rises with the first shape J of the MB instead of the
+       16x16 J. The 16x16 J is always the first: its beats lead the walk and
+       its mb_type rate is known a few cycles after its last compare, while
+       the 16x8 walk can finish only after its first step has been applied
+       and its second step priced.
+   * - reset value of ``next_shape`` in the output stage 6 instead of 4
+       (lane 2)
+     - Bit 2 is set in both values, so no beat is sent before the first MB
+       start loads 0.
+   * - control: bit 1 of ``drain_index`` cleared while a drain waits for an
+       apply job (lane 0)
+     - The index passes 1 only in the list 1 drains of an 8x8 shape with
+       4x4 sub-partitions. Those start after the last apply job of the MB,
+       so no apply job ever interrupts them.
+   * - control: ``apply_pend_step`` not written when a step result meets a
+       busy apply slot (lane 3)
+     - An apply job lasts more than one cycle only in the 8x8 shape. By then
+       the other shapes have finished, and the next 8x8 step waits until
+       this one is applied, so a step result never meets a busy slot and
+       the pending path is never used.
+
+Note that the main draw passes with no margin. All four of its survivors
+are equivalent, so an RTL change that moves the draw onto one more
+equivalent mutant fails the check, and a test cannot answer it.

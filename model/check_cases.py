@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lane_words import read_hex, split_mbs  # noqa: E402
 from re_model import Lane, MbInput, lambda_for  # noqa: E402
 
-CASES = ("workload", "pslice", "bslice", "short", "nodecision")
+CASES = ("workload", "pslice", "bslice", "short", "nodecision", "rare")
 
 
 def check_case(folder):

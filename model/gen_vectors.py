@@ -2,6 +2,7 @@
 """Writes the bench's vector cases into tests/cases/ from the lane model."""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -29,6 +30,8 @@ from re_model import (  # noqa: E402
     MbInput,
     block_origin,
     lambda_for,
+    min_positive,
+    motion_of,
     pack_beat,
     pack_final,
     walk_shape,
@@ -209,6 +212,58 @@ def make_no_choice(partitions):
     return special
 
 
+def make_list_winner(winner_list):
+    """16x16 on one list: that list is cheap in partition 0, everything else is dear."""
+
+    def special(rng, header, candidates):
+        for (partition, lst), row in candidates.items():
+            num_ref = header.num_ref_l0 if lst == 0 else header.num_ref_l1
+            for ref in range(num_ref):
+                cheap = partition == 0 and lst == winner_list
+                set_sad(candidates, partition, lst, ref, 40 + 10 * ref if cheap else 6000 + rng.randint(0, 500))
+
+    return special
+
+
+def checker_step(header, partition):
+    x4, y4, _, _ = partition_geometry(partition)
+    return 4 * ((4 * (header.x + header.y) + x4 + y4) & 1)
+
+
+def special_checker(rng, header, candidates):
+    """Vectors alternate between (0, 0) and (4, 4) by 4x4 block over the picture and 4x4 sub-partitions are
+    cheapest, so nearly every mvd component is exactly 4, whose fifth prefix bin is a 0 on context 46 or 53."""
+    for (partition, lst), row in candidates.items():
+        num_ref = header.num_ref_l0 if lst == 0 else header.num_ref_l1
+        k = (partition - 5) % 9 if partition >= 5 else -1
+        step = checker_step(header, partition)
+        for ref in range(num_ref):
+            sad = 20 + 5 * ref if k >= 5 else 3000 + rng.randint(0, 500)
+            row[ref] = Candidate(step, step, sad, 1)
+
+
+def special_cheap_whole(rng, header, candidates):
+    """The 16x16 partition costs next to nothing and every smaller one a lot, reference 0 being the cheapest."""
+    for (partition, lst), row in candidates.items():
+        num_ref = header.num_ref_l0 if lst == 0 else header.num_ref_l1
+        for ref in range(num_ref):
+            sad = 0 if partition == 0 else 6000 + 300 * ref + rng.randint(0, 50)
+            row[ref] = row[ref]._replace(sad=sad, valid=1)
+
+
+def direct_refs(env, with_c=True):
+    """Spatial direct references of both lists, optionally as if block C (or D) were not available."""
+    a = env.locate({}, -1, 0)
+    b = env.locate({}, 0, -1)
+    c = env.locate({}, 4, -1) or env.locate({}, -1, -1)
+    if not with_c:
+        c = None
+    refs = []
+    for lst in (0, 1):
+        refs.append(min_positive(motion_of(a, lst)[0], min_positive(motion_of(b, lst)[0], motion_of(c, lst)[0])))
+    return tuple(refs)
+
+
 # ----------------------------------------------------------------------------
 # Streams
 
@@ -320,13 +375,19 @@ class CaseBuilder:
             lam = lambda_for(self.lambdas, header.qp)
 
             self.check_right_edge(lane, mb, lam)
+            c_decides = header.b_slice and lane.contexts is not None and not header.first_mb and (
+                direct_refs(lane.environment(header)) != direct_refs(lane.environment(header), with_c=False))
             result = lane.price(mb, lam)
-            self.check_specials(style, result)
+            self.check_specials(style, mb, result)
 
             outcome, intra_type, col_zero = decide(count, header, result)
             fin = pack_final(lane_index, result.tag, outcome, intra_type, col_zero)
             if not lane.final(fin):
                 raise RuntimeError("%s lane %d MB %d: final decision dropped" % (self.name, lane_index, count))
+            if c_decides and outcome in (B_SKIP, B_DIRECT):
+                self.checks["direct MBs whose references depend on C"] += 1
+            if style.special is special_checker and any(lane.contexts.state(ctx)[1] == 0 for ctx in (46, 53)):
+                self.checks["MBs leaving an mvd prefix context at MPS 0"] += 1
             self.outcomes[outcome] += 1
             if outcome == INTRA:
                 self.intra_types[(fin >> 9) & 0x1F] += 1
@@ -356,7 +417,11 @@ class CaseBuilder:
         if good != bad:
             self.checks["right edge MBs sensitive to D"] += 1
 
-    def check_specials(self, style, result):
+    def check_specials(self, style, mb, result):
+        if style.special is special_cheap_whole:
+            block0 = mb.candidates[(5, 0)][:mb.header.num_ref_l0]
+            if result.shapes[SHAPE_16X16].j < min(candidate.sad for candidate in block0):
+                self.checks["MBs whose 16x16 J is below every 8x8 SAD"] += 1
         if style.special is special_r1:
             block0 = result.shapes[SHAPE_8X8]
             self.checks["R1 MBs"] += 1
@@ -423,9 +488,12 @@ class Decider:
         self.intra_counter = intra_counter
         self.junk = junk
         self.forced = {}
+        self.forced_col_zero = {}
 
-    def force(self, count, outcome):
+    def force(self, count, outcome, col_zero=None):
         self.forced[count] = outcome
+        if col_zero is not None:
+            self.forced_col_zero[count] = col_zero
 
     def __call__(self, count, header, result):
         rng = self.rng
@@ -447,6 +515,7 @@ class Decider:
             self.intra_counter[0] += 1
         if outcome in (B_SKIP, B_DIRECT):
             col_zero = rng.randint(0, 15)
+            col_zero = self.forced_col_zero.get(count, col_zero)
         return outcome, intra_type, col_zero
 
 
@@ -567,6 +636,48 @@ def case_bslice(lambdas, intra_counter):
     return builder
 
 
+def case_rare(lambdas):
+    """Situations that random MBs seldom reach, the same in every lane."""
+    builder = CaseBuilder("rare", 16, lambdas)
+    for lane in range(4):
+        b_pictures = [
+            PictureSpec(3, 2, [SliceSpec(0, 4, 30 + lane, lane % 3, 2, 2)]),
+            PictureSpec(3, 2, [SliceSpec(0, 5, 24 + lane, (lane + 1) % 3, 2, 2)]),
+        ]
+        p_pictures = [
+            PictureSpec(3, 2, [SliceSpec(0, 6, 20 + 4 * lane, (1, 1, 0, 2)[lane], 1, 1)]),
+            PictureSpec(2, 1, [SliceSpec(0, 7, 28 + lane, lane % 3, 4, 1)]),
+        ]
+        decider = Decider(builder.rng, [], 1, [lane * 3])
+
+        # Pictures 0 (list 1) and 1 (list 0): the MB above-right of (0, 1) is the only neighbour that uses the
+        # list, so the direct references of (0, 1) come from C alone, and (1, 1) predicts from them.
+        def style_for(count, header, lane=lane):
+            if count < 12:
+                position = (header.x, header.y)
+                if position in ((0, 0), (2, 0)):
+                    decider.force(count, INTRA)
+                elif position in ((1, 0), (1, 1)):
+                    decider.force(count, SHAPE_16X16)
+                    return MbStyle(motion=20, jitter=2, special=make_list_winner(1 if count < 6 else 0))
+                elif position == (0, 1):
+                    decider.force(count, B_DIRECT if (count + lane) % 2 else B_SKIP, col_zero=0)
+                return MbStyle(motion=30, jitter=4, detail=0.5)
+
+            # Picture 2: mvds of exactly 4 take contexts 46 and 53 to MPS 0 within one MB, where no other case goes.
+            if count < 18:
+                decider.force(count, SHAPE_8X8)
+                return MbStyle(special=special_checker)
+
+            # Picture 3: the whole 16x16 J lies below every 8x8 alternative, so a step compare that picked up a
+            # shape J in place of an alternative's j would change the 8x8 result.
+            return MbStyle(special=special_cheap_whole)
+
+        headers = itertools.chain(mb_headers(lane, b_pictures, 1), mb_headers(lane, p_pictures, 0))
+        builder.run_lane(lane, headers, style_for, decider, magnitude=60)
+    return builder
+
+
 def build_all():
     lambdas = default_lambdas()
     pslice_lambdas = list(lambdas)
@@ -579,6 +690,7 @@ def build_all():
         case_bslice(lambdas, intra_counter),
         case_short(lambdas),
         case_nodecision(lambdas),
+        case_rare(lambdas),
     ]
 
 
@@ -598,6 +710,9 @@ def coverage_misses(builders):
         ("pslice", "right edge MBs sensitive to D"),
         ("bslice", "right edge MBs sensitive to D"),
         ("bslice", "R7 MBs with list 1 then list 0"),
+        ("rare", "direct MBs whose references depend on C"),
+        ("rare", "MBs leaving an mvd prefix context at MPS 0"),
+        ("rare", "MBs whose 16x16 J is below every 8x8 SAD"),
     ]
     for name, key in needs:
         if not cases[name].checks[key]:

@@ -1,6 +1,6 @@
 // Staging reader of the lane.
 // Once the top offers a complete MB, we read its header and lambda, then every candidate word in walk
-// order, one word per cycle, into a FIFO of three beats. Reads are issued only while the FIFO has room
+// order, one word per cycle, into a FIFO of four beats. Reads are issued only while the FIFO has room
 // for them, because read data returns four cycles after the address flop. The buffer is released
 // when the last word has landed, and the next MB is taken only after stg_valid has been seen low.
 // The FIFO keeps only the 43 used bits of each candidate.

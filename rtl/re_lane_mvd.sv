@@ -20,13 +20,19 @@ module re_lane_mvd (
   logic [7:0]      t1;
   logic [7:0]      t2;
   logic [7:0]      t3;
-  logic [10:0]     t6;
+  logic [7:0]      t6_one;
+  logic [8:0]      t6_two;
+  logic [9:0]      t6_four;
+  logic [7:0]      t6_zero;
   logic [13:0]     minus1;
   logic [3:0]      top_bit;
   logic [4:0]      bypass_bins;
   logic [8:0]      sum_a;
   logic [8:0]      sum_b;
-  logic [10:0]     sum_c;
+  logic [7:0]      run_one;
+  logic [8:0]      run_two;
+  logic [9:0]      run_four;
+  logic [7:0]      run_zero;
   logic [9:0]      sum_d;
 
   // Contexts of the component
@@ -48,9 +54,11 @@ module re_lane_mvd (
   assign t2 = (abs_mvd >= 14'd2) ? ((abs_mvd > 14'd2) ? c1[4] : c0[4]) : 8'd0;
   assign t3 = (abs_mvd >= 14'd3) ? ((abs_mvd > 14'd3) ? c1[5] : c0[5]) : 8'd0;
 
-  // Prefix bins 4 to 8 share one context
-  assign t6 = (ones6[0] ? {3'd0, c1[6]} : 11'd0) + (ones6[1] ? {2'd0, c1[6], 1'b0} : 11'd0) +
-              (ones6[2] ? {1'd0, c1[6], 2'b0} : 11'd0) + ((ge4 && !ge9) ? {3'd0, c0[6]} : 11'd0);
+  // Prefix bins 4 to 8 share one context: the run of ones times its cost, then a zero below 9
+  assign t6_one = ones6[0] ? c1[6] : 8'd0;
+  assign t6_two = ones6[1] ? {c1[6], 1'b0} : 9'd0;
+  assign t6_four = ones6[2] ? {c1[6], 2'b0} : 10'd0;
+  assign t6_zero = (ge4 && !ge9) ? c0[6] : 8'd0;
 
   // Suffix of 2 * floor(log2(abs - 1)) - 2 bins, then the sign
   assign minus1 = abs_mvd - 14'd1;
@@ -69,12 +77,16 @@ module re_lane_mvd (
   always_ff @(posedge clk) begin
     sum_a <= {1'b0, t0} + {1'b0, t1};
     sum_b <= {1'b0, t2} + {1'b0, t3};
-    sum_c <= t6;
+    run_one <= t6_one;
+    run_two <= t6_two;
+    run_four <= t6_four;
+    run_zero <= t6_zero;
     sum_d <= {bypass_bins, 5'd0};
   end
 
   always_ff @(posedge clk) begin
-    rate <= {3'd0, sum_a} + {3'd0, sum_b} + {1'b0, sum_c} + {2'd0, sum_d};
+    rate <= {3'd0, sum_a} + {3'd0, sum_b} + {2'd0, sum_d} + {4'd0, run_one} + {3'd0, run_two} +
+            {2'd0, run_four} + {4'd0, run_zero};
   end
 
 endmodule

@@ -2089,12 +2089,13 @@ module re_top_tb;
     fork
       sensor_poller();
     join_none
-    set_seeds(test_name == "pslice" ? 11 : test_name == "bslice" ? 23 : test_name == "edges" ? 7 : 1);
+    set_seeds(test_name == "pslice" ? 11 : test_name == "bslice" ? 23 : test_name == "edges" ? 7 :
+              test_name == "rare" ? 5 : 1);
 
     // First case, λ table and RUN
     case (test_name)
       "workload", "rst_main", "rst_ahb": start_case("workload");
-      "pslice", "bslice": start_case(test_name);
+      "pslice", "bslice", "rare": start_case(test_name);
       "burst", "rst_sens": start_case("short");
       "edges": start_case("nodecision");
       "sensor": bring_up();
@@ -2122,7 +2123,7 @@ module re_top_tb;
 
   initial begin : slice_run
     await_prologue();
-    if (test_name == "pslice" || test_name == "bslice") begin
+    if (test_name == "pslice" || test_name == "bslice" || test_name == "rare") begin
       test_random_case(test_name);
       finish_bench();
     end
