@@ -19,7 +19,7 @@ TOP_RESULTS := $(BUILD)/re_top/results/asap7/re_top/base
 LANE_VIEWS := $(BUILD)/re_lane/views
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-views lane-redo lane-sdc \
-        top-synth top-floorplan top-place top-cts top-redo top-sdc check lane-ci pictures clean
+        top-synth top-floorplan top-place top-cts top-redo top-sdc check ci lane-ci pictures clean
 
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -56,7 +56,7 @@ top-redo:
 LANE_VIEW_SOURCE ?= 3_place
 lane-views:
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS) \
 	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
@@ -87,6 +87,8 @@ check:
 	CHECK_LEVEL=re_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(ROOT)/flow/re_top/config.mk \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
+
+
 # CI: the lane from a clean checkout through global placement, as fast as the flow goes (no timing
 # repair at the floorplan, no timing- or routability-driven placement), then both checks.
 LANE_CI = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD)/re_lane_ci \
@@ -97,7 +99,7 @@ lane-ci:
 	$(LANE_CI) 3_3_place_gp
 	for mode in func shift; do \
 	  $(LANE_CI) run RUN_SCRIPT=$(ROOT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
-	    CHECK_ODB=$(LANE_CI_ODB) CHECK_SDC=constraints/re_lane_$$mode.sdc || exit 1; \
+	    CHECK_ODB=$(LANE_CI_ODB) CHECK_SDC=constraints/re_lane_$$mode.sdc CHECK_GRID_ONLY=1 || exit 1; \
 	done
 	CHECK_LEVEL=re_lane CHECK_ODB=$(LANE_CI_ODB) CHECK_CONFIG=$(ROOT)/flow/re_lane/config.mk \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
@@ -113,3 +115,5 @@ $(ROOT)/runs/%_place.png: $(BUILD)/%/results/asap7/%/base/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci
+
+include $(ROOT)/mk/project.mk

@@ -27,12 +27,12 @@ if {[info exists ::flow_scan] || [info exists ::timing_views]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The scan ports stay timed in this mode with no external delay, so that every endpoint keeps a
-# constraint; the shift mode gives them their real budget.
+# The scan ports stay timed in this mode with the boundary budget of every other lane port, so that
+# every endpoint keeps a constraint; the shift mode gives them their own budget.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Boundary budgets

@@ -33,16 +33,16 @@ Lane
 The lane is sized so that its placed cells fill 54% of its rows. Placed
 cells are the synthesised cells plus what the flow adds: scan flops are
 0.073 um2 larger than the flops they replace, and port buffers, repair
-buffers and taps come on top. On the lane this growth was 12% from the
-synthesis netlist to detailed placement. The lane was sized from its first
-complete placement, 7,917 um2 of cells, so its rows must cover
-7,917 / 0.54 = 14,661 um2.
+buffers and taps come on top. On the lane this growth was 8 to 12% from the
+synthesis netlist to detailed placement, so the size is taken from a
+placement, not from synthesis. The lane was sized for 7,644 um2 of placed
+cells, so its rows must cover 7,644 / 0.54 = 14,156 um2.
 
 The six line SRAMs (16.72 x 21.6 um) stand in two columns of three against
 the west and east edges, 2.16 um apart and centred on the core. The west
 column is mirrored (MY) and the east column is not (R0), so that the pins,
 which sit on the master's west edge, face the logic. With the 2 um row halo
-the columns take 2,752 um2 of the core, which therefore covers 17,413 um2.
+the columns take 2,752 um2 of the core, which therefore covers 16,908 um2.
 The core sits 1.08 um inside the die.
 
 The lane's shape comes from the top. Three lanes, a 12 um channel and a
@@ -52,8 +52,8 @@ be 2H:
 
    3w + 12 + 42 = 2 (2h + 11 + 34), so 3w = 4h + 35
 
-With (w - 2.16)(h - 2.16) = 17,413 um2 this gives h = 111.78 um (414 rows) and
-w = 160.92 um. Two grid rules fix the last digits. The width is a whole
+With (w - 2.16)(h - 2.16) = 16,908 um2 this gives h = 110.16 um (408 rows)
+and w = 158.76 um. Two grid rules fix the last digits. The width is a whole
 number of sites and 0.024 um more than a multiple of the M5 pitch (0.048 um),
 so that the M5 pins stay on the top's tracks whether the lane stands N or
 FN. The height is a whole number of rows.
@@ -64,16 +64,16 @@ FN. The height is a whole number of rows.
    * - Item
      - Value
    * - die
-     - 160.92 x 111.78 um
+     - 158.76 x 110.16 um
    * - core
-     - 1.08 um inside the die, 17,403 um2
+     - 1.08 um inside the die, 16,913 um2
    * - rows
-     - 14,651 um2
+     - ROWS um2
    * - SRAM columns
-     - x = 1.08 um (MY) and x = 143.12 um (R0), y from 21.36 um, pitch
-       23.76 um
+     - x = 1.08 um (MY) and x = 137.504 um (R0), y = 19.2, 42.96 and
+       66.72 um
    * - signal pins
-     - 221 on the south edge, M5, 0.48 um pitch between the SRAM columns
+     - 221 on the south edge, M5, 0.432 um pitch between the SRAM columns
    * - routing
      - M2 to M6
 
@@ -85,7 +85,7 @@ staging pins face the hub too.
 Top
 ---
 
-With the lane of 160.92 x 111.78 um, the outline is
+With the lane of 158.76 x 110.16 um, the outline is
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +94,19 @@ With the lane of 160.92 x 111.78 um, the outline is
      - Arithmetic
      - Value
    * - H
-     - 33.75 (south strip with the core margin) + 2 x 111.78 + 11.07
-     - 268.38 um (994 rows)
+     - 33.75 (south strip with the core margin) + 2 x 110.16 + 11.07
+     - 265.14 um (982 rows)
    * - W
      - 2H
-     - 536.76 um
+     - 530.28 um
    * - notch
      - 0.4W by 0.45H, the height rounded to a row
-     - 214.70 x 120.69 um, from (322.056, 147.69)
+     - 212.11 x 119.34 um, from (318.168, 145.8)
    * - long arm
-     - lanes from y = 33.75 to 145.53 um, under the notch at 147.69 um
+     - lanes from y = 33.75 to 143.91 um, under the notch at 145.8 um
      -
    * - sensor column
-     - W - 3 x 160.92 - 11.976
+     - W - 3 x 158.76 - 11.976
      - 42.02 um
    * - channels
      - u_lane0 to u_lane1 11.976 um, u_lane0 to u_lane3 11.07 um

@@ -1,6 +1,7 @@
 # Placement gate for CI: every endpoint constrained and every constraint matching in one mode;
 # every macro legal; every supply pin connected and each supply net a connected grid.
-# Runs in the flow's environment (make run) with CHECK_ODB and CHECK_SDC, once for each mode.
+# Runs in the flow's environment (make run) with CHECK_ODB and CHECK_SDC, once for each mode;
+# CHECK_GRID_ONLY=1 for a database before detailed placement.
 # Exits with 1 on any miss.
 set misses 0
 
@@ -92,9 +93,10 @@ foreach line $lines {
     continue
   }
   # A pin whose every startpoint is behind such a gate looks unconstrained for the same reason.
-  set starts {}
   if {[string first / $line] > 0} {
     set starts [get_fanin -to [get_pins $line] -startpoints_only -flat]
+  } else {
+    set starts [get_fanin -to [get_ports $line] -startpoints_only -flat]
   }
   set all_behind [llength $starts]
   foreach start $starts {
@@ -214,11 +216,13 @@ foreach inst [$block getInsts] {
 if {$floating > 5} {
   miss "[expr {$floating - 5}] more unconnected supply pins"
 }
+# Before detailed placement the cells are off their rows, so only the grid itself is checked.
+set grid_only [expr {[info exists ::env(CHECK_GRID_ONLY)] && $::env(CHECK_GRID_ONLY)}]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  if {[catch {check_power_grid -net [$net getName]} error]} {
+  if {[catch {check_power_grid -net [$net getName] {*}[expr {$grid_only ? "-floorplanning" : ""}]} error]} {
     miss "supply net [$net getName]: $error"
   } else {
     pass "supply net [$net getName] is one grid"

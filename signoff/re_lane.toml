@@ -14,6 +14,23 @@ sdc = ["constraints/re_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/re_lane_shift.sdc"]
 
+# Partition budgets (doc/partitions.rst): every boundary signal is registered on both sides, and
+# the top keeps 700 ps of the cycle for its flop and its repeated wire to the lane's pin.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["views/fakeram7_128x64.sv"]

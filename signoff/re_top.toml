@@ -33,7 +33,7 @@ model = ["views/thermal_sensor.sv"]
 name = "re_lane"
 lef = "build/re_lane/views/re_lane.lef"
 gds = "build/re_lane/results/asap7/re_lane/base/6_final.gds"
-lib = { slow = "build/re_lane/views/re_lane_slow.lib", fast = "build/re_lane/views/re_lane_fast.lib" }
+lib = { slow = "build/re_lane/views/re_lane_slow.lib", typical = "build/re_lane/views/re_lane_typical.lib", fast = "build/re_lane/views/re_lane_fast.lib" }
 
 [[timing.analog_port]]
 name = ["temp_alarm"]

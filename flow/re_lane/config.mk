@@ -35,10 +35,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan (doc/floorplan.rst)
-export DIE_AREA = 0 0 155.304 107.46
-export CORE_AREA = 1.08 1.08 154.224 106.38
+export DIE_AREA = 0 0 158.76 110.16
+export CORE_AREA = 1.08 1.08 157.68 109.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins_lane.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place_lane.tcl

@@ -40,8 +40,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
                         $(PROJECT_ROOT)/views/thermal_sensor_ff.lib $(LANE_VIEWS)/re_lane_fast.lib
 
 # Floorplan (doc/floorplan.rst): an L in a 2:1 box, the north-east notch cut from the die
-export DIE_AREA = 0 0 519.48 0 519.48 142.83 311.688 142.83 311.688 259.74 0 259.74
-export CORE_AREA = 1.08 1.08 518.4 1.08 518.4 141.75 310.608 141.75 310.608 258.66 1.08 258.66
+export DIE_AREA = 0 0 530.28 0 530.28 145.8 318.168 145.8 318.168 265.14 0 265.14
+export CORE_AREA = 1.08 1.08 529.2 1.08 529.2 144.72 317.088 144.72 317.088 264.06 1.08 264.06
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place_top.tcl

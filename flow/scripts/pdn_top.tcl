@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # pdngen's default vias break the V6 and V8 spacing rules, so those connections get a cut pitch.
-define_pdn_grid -name top -voltage_domains CORE
+# The subsystem's own supply pins are its M9 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

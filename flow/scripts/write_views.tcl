@@ -24,5 +24,16 @@ set_clock_latency -source 0 [all_clocks]
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  set lef $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The top mirrors one lane (FN), which the abstract must allow; write_abstract_lef states no
+  # symmetry.
+  set source [open $lef]
+  set text [read $source]
+  close $source
+  regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text
+  set sink [open $lef w]
+  puts -nonewline $sink $text
+  close $sink
 }
