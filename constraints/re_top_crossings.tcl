@@ -26,3 +26,10 @@ set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $sensor_period -ignore_clock_latency -from [get_ports sens_rst_n]
 # Asynchronous reset inputs: no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_n sens_rst_n}]
+
+# Over-temperature alarm
+# The alarm leaves the sensor macro with no clock. It goes straight to the west edge, where the chip
+# synchronises it, and to the status synchroniser on hclk. Both paths are bounded to one fabric
+# period so that they stay direct routes; hold does not apply to an unclocked source.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_pins u_tsens/alarm]
+set_false_path -hold -from [get_pins u_tsens/alarm]

@@ -28,9 +28,9 @@ if {[info exists ::flow_scan]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The scan ports stay timed in this mode with no external delay, so that every endpoint keeps a
-# constraint; the shift mode gives them their real budget.
-set scan_budget 0
+# The scan ports stay timed in this mode with a third of the main period outside, so that every
+# endpoint keeps a constraint; the shift mode gives them their own budget.
+set scan_budget 370
 source constraints/re_top_scan.tcl
 
 source constraints/re_top_ports.tcl

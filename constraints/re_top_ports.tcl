@@ -26,3 +26,9 @@ set_input_delay {*}$fabric -max 1500 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1500 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Lane decision beats
+# A shape's rate stays below 2^17 in 1/32 bit (about 88,000 at most), so the lane drives the top
+# three bits of R (decision beat bits 51 to 49) from tie cells and its timing view has no arc to
+# them. The merge's flops behind them would otherwise be unconstrained.
+set_case_analysis 0 [get_pins {u_lane*/ldec_data[49] u_lane*/ldec_data[50] u_lane*/ldec_data[51]}]

@@ -37,11 +37,23 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 set sdc $::env(CHECK_SDC)
 set ::unmatched {}
-if {[catch {read_sdc $sdc} error]} {
+utl::redirectStringBegin
+set failed [catch {read_sdc $sdc} error]
+set messages [utl::redirectStringEnd]
+puts $messages
+if {$failed} {
   miss "$sdc does not read: $error"
 }
 foreach query $::unmatched {
   miss "$sdc: $query matches nothing"
+}
+# The timer's own objections, such as an exception from a pin that starts no path. STA-1010 (no
+# common period of two clocks) only says that they are asynchronous.
+foreach line [split $messages "\n"] {
+  if {([string match {*WARNING STA-*} $line] || [string match {*ERROR STA-*} $line]) \
+      && ![string match {*STA-1010*} $line]} {
+    miss "$sdc: [string trim $line]"
+  }
 }
 
 # OpenSTA passes no clock edge through a clock gate whose ENA or SE is held at 1 (the shift mode
