@@ -96,6 +96,8 @@ LANE_CI = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD
 LANE_CI_ODB := $(BUILD)/re_lane_ci/results/asap7/re_lane/base/3_3_place_gp.odb
 
 lane-ci:
+	$(LANE_CI) synth
+	$(LANE_CI) floorplan
 	$(LANE_CI) 3_3_place_gp
 	for mode in func shift; do \
 	  $(LANE_CI) run RUN_SCRIPT=$(ROOT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
