@@ -110,10 +110,15 @@ lane-ci:
 PICTURES := $(ROOT)/runs/re_lane_place.png $(ROOT)/runs/re_top_place.png
 pictures: $(PICTURES)
 
-$(ROOT)/runs/%_place.png: $(BUILD)/%/results/asap7/%/base/3_place.odb
-	PICTURE_ODB=$< PICTURE_SHAPES=$(BUILD)/$*/picture.txt \
+# Make substitutes only the first % of a prerequisite, so each picture gets its own rule.
+define picture_rule
+$(ROOT)/runs/$(1)_place.png: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb
+	PICTURE_ODB=$$< PICTURE_SHAPES=$(BUILD)/$(1)/picture.txt \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/scripts/picture_dump.tcl
-	klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd shapes=$(BUILD)/$*/picture.txt -rd png=$@
+	klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd shapes=$(BUILD)/$(1)/picture.txt -rd png=$$@
+endef
+$(eval $(call picture_rule,re_lane))
+$(eval $(call picture_rule,re_top))
 
 clean:
 	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci

@@ -122,7 +122,7 @@ second reading of the plan against the requirements.
      - The intake closes at any beat. Partial MBs stay with their stored
        λ, busy covers only beats in the intake and pending λ lookups, and
        setting RUN again resumes them.
-     - bench run rst_ahb (stop in mid-MB with lanes out of step)
+     - bench run rst_ahb (stop in mid-MB with partial MBs kept and resumed)
    * - R15
      - rst_n alone in mid-MB: the search goes on with the rest of the MB,
        and the intake joins beats of two MBs from then on, with wrong

@@ -68,12 +68,12 @@ FN. The height is a whole number of rows.
    * - core
      - 1.08 um inside the die, 16,913 um2
    * - rows
-     - ROWS um2
+     - 14,161 um2
    * - SRAM columns
-     - x = 1.08 um (MY) and x = 137.504 um (R0), y = 19.2, 42.96 and
-       66.72 um
+     - x = 1.08 um (MY) and x = 140.96 um (R0), y = 20.544, 44.304 and
+       68.064 um
    * - signal pins
-     - 221 on the south edge, M5, 0.432 um pitch between the SRAM columns
+     - 221 on the south edge, M5, 0.48 um pitch between the SRAM columns
    * - routing
      - M2 to M6
 

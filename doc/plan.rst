@@ -46,8 +46,10 @@ Units
        schedule, the final-decision commit
    * - re_lane
      - re_lane_ctx
-     - 43 context states: committed, working and one snapshot per walk;
-       slice-start initialisation; the one-cycle state update
+     - 43 context states: the committed set and one bank per walk, in
+       which the walk runs and which holds its end state, so that the
+       walks overlap; slice-start initialisation; the one-cycle state
+       update
    * - re_lane
      - re_lane_nbr
      - left and above-left registers, the row above in six 128x64 SRAMs,

@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates; before the clock tree it
+is with ideal clocks and placement parasitics. Hold is not repaired before
+the clock tree, overflow and DRC need routing, so those columns are empty
+until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane, ABC speed script, LVT and RVT
+     - re_lane
+     - detailed placement
+     - -271
+     - -114,241
+     -
+     -
+     -
+     -
+     - first_placement.rst
+   * - lane, ABC area script, SLVT open
+     - re_lane
+     - detailed placement
+     - -78
+     - -13,153
+     -
+     -
+     -
+     -
+     - first_placement.rst
+   * - lane, retimed RTL (commit c74629b), flow of commit 5a58451
+     - re_lane
+     - detailed placement
+     - +104 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 9,774 in a 160.92 x 111.78 die
+     - first_placement.rst
+   * - top with placed-lane views, flow of commit 5a58451
+     - re_top
+     - detailed placement
+     - +106 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 80,345 in a 530.28 x 265.14 L
+     - first_placement.rst
+
+Layout pictures: re_lane_place.png and re_top_place.png (after detailed
+placement, written by ``make pictures``).

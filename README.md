@@ -13,23 +13,35 @@ sensor macro, in ASAP7 at 900 MHz.
 ![re_top after detailed placement](runs/re_top_place.png)
 
 **Status: not signed off.** Both levels are synthesised and placed at full
-size; clock tree, routing, GDS and the sign-off runs of every layout, timing
-and deck check are still open (signoff/pending lists each one).
+size from the committed files; clock trees, routing, GDS and the whole
+sign-off runs are the next work, and `signoff/pending` lists every open item.
+The figures below come from commit 3721fef (RTL of commit c74629b), from the
+runs named in the last column; `runs/README.rst` has the run table.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS | 1.111 ns, 35 ps uncertainty | FIGURES_PLACE | placement, RUN_PLACE |
-| Throughput per lane (B, 4 + 4 refs) | at most 450 cycles per MB | FIGURE_BENCH | sign-off bench, RUN_BENCH |
-| Bench on the RTL | every run passes | 15 of 15 items | sign-off bench, RUN_BENCH |
-| Mutants (all / control) | 85% / 70% | FIGURE_MUTANTS | sign-off mutants, RUN_MUT |
-| Lane size | planned 52,000 cells | FIGURE_LANE_CELLS | synthesis, RUN_SYNTH |
-| Top size | planned 28,000 cells | FIGURE_TOP_CELLS | synthesis, RUN_SYNTH |
-| Lane utilisation | 54% | FIGURE_UTIL | placement, RUN_PLACE |
-| Channels between lanes | at most 12 um | 12 um and 11 um | floorplan (doc/floorplan.rst) |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | flow settings |
-| Hold at FF, IR drop, sensor pin drop, DRC, LVS | see signoff/pending | not run yet | |
+| Main clock, setup at SS after placement | 1.111 ns, 35 ps uncertainty, 5% derates | lane +104 ps, top +106 ps worst slack (ideal clocks) | runs/first_placement.rst |
+| Hold at FF, clock tree, routed timing | met at SS and FF | not run yet | |
+| Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | sign-off bench, top, commit c74629b |
+| Bench on the RTL | every run passes | 16 of 16 items | sign-off bench, top, commit c74629b |
+| Mutants, all and control draws | 85% and 70% | 26 of 30 (87%), 18 of 20 (90%) | sign-off mutants, top, commit c74629b |
+| Early sign-off (lock, placement, sdc, constrained, exceptions) | pass | pass at both levels | runs on the placed databases, commit 3721fef |
+| Lane size | planned 52,000 cells | 58,841 (13% over) | runs/first_synthesis.rst |
+| Top size | planned 28,000 cells | 21,893 | runs/first_synthesis.rst |
+| Lane utilisation | 54% | 53.7% | make check, runs/first_placement.rst |
+| Plain channels between lanes | at most 12 um | 11.98 and 11.07 um | make check |
+| SLVT share | at most 25% of cells | lane 19.0%, top 4.8% | make check |
+| Sensor halo | 4 um, no cells, no signal below M5 | no instance within 4 um; M1 to M4 blocked | make check |
+| Four-state reset | no control output unknown | pass | scripts/reset_x.sh |
+| Static IR drop, sensor pin drop, DRC, LVS | 3% (1% lane, 2% top), 1% | not run yet | |
+
+The specification's planned sizes are in ASAP7 cells: 52,000 per lane and
+28,000 for the top, the requirements' 26,000 and 14,000 at about two ASAP7
+cells per generic cell. MVD_ENGINES is 3: two engines miss 450 cycles on the
+B case, and the count of engines moves the lane's size by only 1.4% each
+(runs/first_synthesis.rst).
 
 ## Layout of the repository
 
