@@ -5,11 +5,12 @@ BUILD := $(ROOT)/build
 RTL_DIR ?= $(ROOT)/rtl
 OPENROAD := $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
 
+# ORFS's own makefile is not safe to run in parallel, so it gets -j1 even under make ci's -j 2.
 # Every run takes four threads. DFFHQx4 has no scan twin, so synthesis must not use it. The platform
 # assigns DONT_USE_CELLS, so only make's command line can change the list.
 THREADS := 4
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) \
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) \
        'DONT_USE_CELLS=$(DONT_USE)' RTL_DIR=$(RTL_DIR)
 
 LANE = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD)/re_lane
