@@ -54,7 +54,8 @@ so that hold is met inside the lane without help from the top.
      - 700 ps, 0 ps
    * - scan_in, scan_out
      - in, out
-     - 0 ps in the functional mode; 4,000 ps and 0 ps in the shift mode
+     - 700 ps and 0 ps in the functional mode, as every other port; 4,000 ps
+       and 0 ps in the shift mode
    * - clk
      - in
      - driving cell BUFx2_ASAP7_75t_R, as every input; 4 fF on every output
@@ -66,10 +67,10 @@ Check against the placed top
 ----------------------------
 
 In the placed top (lane views from the placed lane, estimated wires, ideal
-clocks) the longest top segment is the lane reset: the top's reset flop drives
-all four lanes, and its path to u_lane2 arrives after about 550 ps. The
-staging read data reach u_lane2 after about 250 ps and u_lane0 after about
-210 ps. Every top-to-lane and lane-to-top path had at least 480 ps of slack,
+clocks) the longest functional top segment is the lane reset: one top flop
+drives all four lanes, and its path to u_lane1 arrives after about 425 ps. The
+staging read data reach u_lane2, the farthest lane from the hub, after about
+200 ps. Every top-to-lane and lane-to-top path had at least 460 ps of slack,
 so the 700 ps leave room for the clock tree, which is not built yet. The lane
 uses about 40 ps of its 376 ps on its inputs.
 

@@ -48,7 +48,7 @@ until then.
      -
      -
      -
-     - 9,774 in a 160.92 x 111.78 die
+     - 9,774 in a 158.76 x 110.16 die
      - first_placement.rst
    * - top with placed-lane views, flow of commit 5a58451
      - re_top

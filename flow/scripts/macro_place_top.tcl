@@ -18,9 +18,7 @@ proc top_insts_of {block master} {
 }
 
 set core [$block getCoreArea]
-set core_llx [top_um [$core xMin]]
 set core_lly [top_um [$core yMin]]
-set core_urx [top_um [$core xMax]]
 set core_ury [top_um [$core yMax]]
 
 # The notch is the die's missing north-east corner.
