@@ -60,6 +60,16 @@ until then.
      -
      - 80,345 in a 530.28 x 265.14 L
      - first_placement.rst
+   * - lane clock tree and repair, commit 35c7f1a
+     - re_lane
+     - clock tree
+     - -179
+     - -17,351
+     - 8,962 hold buffers inserted
+     -
+     -
+     - 10,234
+     - lane_cts_trial.rst
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``).
