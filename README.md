@@ -23,7 +23,7 @@ runs named in the last column; `runs/README.rst` has the run table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at SS after placement | 1.111 ns, 35 ps uncertainty, 5% derates | lane +104 ps, top +106 ps worst slack (ideal clocks) | runs/first_placement.rst |
-| Hold at FF, clock tree, routed timing | met at SS and FF | not run yet | |
+| Hold at FF, clock tree, routed timing | met at SS and FF | first lane tree: setup -179 ps after 8,962 hold buffers on scan paths; not met | runs/lane_cts_trial.rst |
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | sign-off bench, top, commit c74629b |
 | Bench on the RTL | every run passes | 16 of 16 items | sign-off bench, top, commit c74629b |
 | Mutants, all and control draws | 85% and 70% | 26 of 30 (87%), 18 of 20 (90%) | sign-off mutants, top, commit c74629b |
