@@ -178,8 +178,8 @@ Mutant results
 --------------
 
 The sign-off mutant check draws 30 mutants over the whole design and 20
-more in control logic, and the testbench must catch 26 and 14 of them. On
-the present RTL it catches the following.
+more in control logic, and the testbench must catch 26 and 14 of them. In
+the CI run of commit 35c7f1a it caught the following.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +202,11 @@ accumulator of lane 1. The last one lets a stray compare price the 16x16 J
 as reference 2 of the 8x8 sub-type, which wins only when that J is below
 every 8x8 alternative.
 
-Every remaining survivor changes no output under any input sequence, so no
-test can catch it. The tool's proof gives up on a design of this size, and
-we give the reason for each below.
+By our reading of the RTL, every remaining survivor changes no output under
+any input sequence, so no test can catch it. None of this is proved: the
+tool's proof gives up on a design of this size, so the reasons below are
+arguments, not proofs. The margin on the main draw is zero, and an RTL edit
+that moves the draw onto another such mutant fails the check.
 
 .. list-table::
    :header-rows: 1
