@@ -19,8 +19,9 @@ LANE_RESULTS := $(BUILD)/re_lane/results/asap7/re_lane/base
 TOP_RESULTS := $(BUILD)/re_top/results/asap7/re_top/base
 LANE_VIEWS := $(BUILD)/re_lane/views
 
-.PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-views lane-redo lane-sdc \
-        top-synth top-floorplan top-place top-cts top-redo top-sdc check ci lane-ci pictures clean
+.PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
+        lane-redo lane-do top-do lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
+        check ci lane-ci pictures clean
 
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -38,6 +39,13 @@ lane-place:
 lane-cts:
 	$(LANE) cts
 
+lane-route:
+	$(LANE) route
+
+# Routed lane to GDS (6_final.gds) with the final reports and parasitics
+lane-gds:
+	$(LANE) finish
+
 # After a change to the constraints: the synthesis database takes them in again, and every later
 # stage reruns from the floorplan.
 lane-sdc:
@@ -53,19 +61,31 @@ lane-redo:
 top-redo:
 	$(TOP) clean_$(STAGE) $(STAGE)
 
-# Lane views for the top, one session a corner, from the placed database for now
-LANE_VIEW_SOURCE ?= 3_place
+# Run stages again from their saved inputs, whatever the files' dates (a fresh checkout is newer
+# than every result): make lane-do STAGES="cts route finish gds"
+lane-do:
+	for stage in $(STAGES); do $(LANE) do-$$stage || exit 1; done
+
+top-do:
+	for stage in $(STAGES); do $(TOP) do-$$stage || exit 1; done
+
+# Lane views for the top, one session a corner, from the routed lane with its extracted parasitics
+# (or from an earlier stage's database with estimated ones, as in CI). The routed lane's GDS goes
+# beside them.
+LANE_VIEW_SOURCE ?= 6_final
 lane-views:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS) \
+	    VIEW_SPEF=$(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_RESULTS)/6_final.spef) \
 	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/re_lane.gds; fi
 
 # Built only when missing, so that the top never sets off a lane run of its own
 $(LANE_VIEWS)/re_lane.lef:
-	$(MAKE) lane-place
+	$(MAKE) lane-gds
 	$(MAKE) lane-views
 
 # Top. The lane's views are built when missing; after a lane change, run make lane-views.
@@ -80,6 +100,12 @@ top-place: $(LANE_VIEWS)/re_lane.lef
 
 top-cts: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) cts
+
+top-route: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) route
+
+top-gds: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) finish
 
 # Floorplan and scan targets of both placed levels
 check:

@@ -56,9 +56,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post.tcl
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 
 # Clock tree and repair
-# Hold inside the lane reads a few ps worse in the flat timing of the top than alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the lane reads 4 to 6 ps worse in the flat timing of the top than alone. A margin of
+# 15 ps put a hold buffer on 5,155 scan and functional paths (runs/lane_cts_trial.rst).
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+
+# Routing: the clock tree was estimated on M5 (cts_pre.tcl), so its wires stay on M4 to M6.
+export CLOCK_ROUTING_LAYERS = M4-M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl

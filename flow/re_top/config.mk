@@ -64,12 +64,18 @@ export SCAN_CHAINS = 16:clk 17:clk 18:hclk 19:sens_clk
 export SCAN_ASYNC_PORTS = rst_n sens_rst_n
 
 # Clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 
+# Routing: the clock tree was estimated on M5 (cts_pre.tcl), so its wires stay on M4 to M7.
+export CLOCK_ROUTING_LAYERS = M4-M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl
+
 # Final report: M8 and M9 carry only the grid, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_rc.tcl
 export GDS_ALLOW_EMPTY = fakeram.* thermal_sensor
+# The lanes' layout, from the routed lane (make lane-views copies it beside the views)
+export ADDITIONAL_GDS = $(LANE_VIEWS)/re_lane.gds

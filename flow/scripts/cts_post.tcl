@@ -27,6 +27,9 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+# The hold repair may use the kit's delay cells (HB*), which the platform's *xp* pattern bars:
+# one delay cell serves where two or three buffers would.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # Timing view of one corner (VIEW_CORNER) and the abstract LEF of a placed or built block
-# (VIEW_SOURCE). Only that corner's Liberty is loaded: with several, every view gets the slow
+# (VIEW_SOURCE), with the routed block's parasitics when VIEW_SPEF names them. Only that corner's Liberty is loaded: with several, every view gets the slow
 # corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
@@ -14,8 +14,13 @@ read_db $::env(VIEW_SOURCE)
 set ::timing_views 1
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
