@@ -1,4 +1,4 @@
-include = "signoff/re_top.limits.toml"
+include = ["signoff/re_top.limits.toml", "signoff/re_top_power.toml"]
 design = "design.json"
 patience = 4
 
