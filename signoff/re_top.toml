@@ -90,3 +90,73 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# Structure: fields that the interface reserves
+[[allow]]
+what = "constant_output"
+names = ["dec_data[113]", "dec_data[114]", "dec_data[115]", "dec_data[116]", "dec_data[117]", "dec_data[118]", "dec_data[119]", "dec_data[120]", "dec_data[121]", "dec_data[122]", "dec_data[123]", "dec_data[124]", "dec_data[125]"]
+reason = "reserved bits of the decision beat, driven 0 as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["fin_data[18]", "fin_data[19]", "fin_data[20]", "fin_data[21]", "fin_data[22]", "fin_data[23]", "fin_data[24]", "fin_data[25]", "fin_data[26]", "fin_data[27]", "fin_data[28]", "fin_data[29]", "fin_data[30]", "fin_data[31]", "fin_data[32]", "fin_data[33]", "fin_data[34]", "fin_data[35]", "fin_data[36]", "fin_data[37]", "fin_data[38]", "fin_data[39]", "fin_data[40]", "fin_data[41]", "fin_data[42]", "fin_data[43]", "fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
+reason = "reserved bits of the final decision, which the interface leaves unread"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 16 bits, so the upper half of a write is dropped"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only HTRANS[1] is decoded"
+
+# Crossings between clk, hclk and sens_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["busy_q", "u_intake.held", "u_intake.stop_ack", "u_regs.stop_req", "u_regs.tsens_enable", "u_tsens.alarm"]
+reason = "level signals through two-flop synchronisers: lane busy, intake held and stopped, stop request, sensor enable, sensor alarm"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_mb_events[*].u_mb_events.req", "gen_mb_events[*].u_mb_events.ack", "u_drop_events.req", "u_drop_events.ack", "u_tsens_if.req", "u_tsens_if.ack"]
+reason = "request and acknowledge of four-phase handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.u_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["sens_rst_n"]
+to = ["u_sens_rst_sync.u_sync.meta"]
+modes = ["func"]
+reason = "sens_rst_n is asserted asynchronously and released through the sens_clk reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tsens_if.code_value"]
+to = ["u_regs.tsens_code"]
+reason = "the sensor code is held while its handshake request is up, and hclk loads it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_mb_events[*].u_mb_events.add_count"]
+to = ["u_regs.mb_count"]
+reason = "the count to add is held while its handshake request is up, and hclk adds it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drop_events.add_count"]
+to = ["u_regs.fin_drops"]
+reason = "the count to add is held while its handshake request is up, and hclk adds it on the synchronised request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lambda.gen_entry[*].value"]
+to = ["u_intake.gen_lane[*].lambda"]
+reason = "a lambda entry can be written only while STATUS.STOPPED holds the intake closed, so it never changes while clk reads it"
