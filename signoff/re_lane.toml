@@ -51,3 +51,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ldec_data[49]", "ldec_data[50]", "ldec_data[51]"]
+reason = "a shape's rate stays below 2^17 in 1/32 bit (about 88,000 at most), so the top three bits of R are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lfin_data[12]"]
+reason = "colZeroFlag of 8x8 block 0 decides only that block's direct vectors, and block 0 is on neither the bottom row nor the right column that the neighbour data keep"
