@@ -59,6 +59,7 @@ export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 # Hold inside the lane reads 4 to 6 ps worse in the flat timing of the top than alone. A margin of
 # 15 ps put a hold buffer on 5,155 scan and functional paths (runs/lane_cts_trial.rst).
 export HOLD_SLACK_MARGIN = 6
+export CTS_MAX_BUFFER_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl

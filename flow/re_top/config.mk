@@ -65,6 +65,9 @@ export SCAN_ASYNC_PORTS = rst_n sens_rst_n
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 8
+# The gated branches of the top's tree spread over about 250 ps, and hold repair needs more buffers
+# than the default share.
+export CTS_MAX_BUFFER_PERCENT = 50
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl

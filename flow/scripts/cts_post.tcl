@@ -1,26 +1,105 @@
 set block [ord::get_db_block]
 
-# SRAM clock pins join the nearest leaf buffer of their own clock (the tree builder names its
-# buffers after the root net).
-foreach entry $::sram_clock_pins {
-  lassign $entry name root
+# Tree buffers of one root net (the tree builder names its buffers after it)
+proc tree_buffers {block root} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^(clkbuf|delaybuf)_(leaf_|regs_)?\[0-9_\]+(f_)?${root}(_regs)?\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc distance_to {iterm x y} {
+  lassign [$iterm getAvgXY] found bx by
+  return [expr {abs($bx - $x) + abs($by - $y)}]
+}
+
+# SRAM clock pins join the nearest leaf buffer of their own clock.
+foreach entry $::held_clock_pins {
+  lassign $entry name root master
+  if {$master eq "re_lane"} {
+    continue
+  }
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best [$block findNet $root]
   set best_distance -1
-  foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_$root" [$inst getName]]} {
+  foreach inst [tree_buffers $block $root] {
+    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
       continue
     }
-    set output [$inst findITerm Y]
-    lassign [$output getAvgXY] found bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set distance [distance_to [$inst findITerm Y] $x $y]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best [$output getNet]
+      set best [[$inst findITerm Y] getNet]
       set best_distance $distance
     }
   }
   $pin connect $best
+}
+
+# A lane's registers sit behind its own tree, so its clock pin taps ours where the clock arrives
+# early by that tree's insertion delay (the middle of its view's clock tree paths at the slow
+# corner), through a buffer of its own. Among taps within 25 ps of that arrival the nearest wins.
+proc view_insertion {} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *re_lane_slow.lib $file]} {
+      continue
+    }
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+    if {![regexp [format $pattern min] $text -> low] || ![regexp [format $pattern max] $text -> high]} {
+      utl::error FLW 941 "$file has no clock tree paths."
+    }
+    return [expr {($low + $high) / 2.0}]
+  }
+  utl::error FLW 942 "No slow view of re_lane among the libraries."
+}
+
+set lanes [lsearch -all -inline -index 2 $::held_clock_pins re_lane]
+if {[llength $lanes] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set insertion [view_insertion]
+  set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set tap_delay 25.0
+  foreach entry $lanes {
+    lassign $entry name root master
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $root] -edge_triggered] -filter "is_clock"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean - $insertion - $tap_delay}]
+
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    foreach inst [tree_buffers $block $root] {
+      set output [$inst findITerm Y]
+      set miss [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $target)}]
+      set distance [distance_to $output $x $y]
+      set score [expr {$miss <= 25.0 ? $distance : 1e6 + $miss}]
+      if {$best eq {} || $score < [lindex $best 0]} {
+        set best [list $score $inst $miss]
+      }
+    }
+    lassign $best score tap miss
+    set net [odb::dbNet_create $block "${name}_clk_tap"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_clk_tap_buffer"]
+    lassign [[$tap findITerm Y] getAvgXY] found tx ty
+    $buffer setLocation [expr {int(($tx + $x) / 2)}] [expr {int(($ty + $y) / 2)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    utl::info FLW 943 [format "%s taps %s: registers at %.0f ps, lane insertion %.0f ps, tap %.0f ps off target." \
+      $name [$tap getName] $mean $insertion $miss]
+  }
 }
 
 # Port budgets count from the built tree, so the constraints are read again.
@@ -30,7 +109,7 @@ estimate_parasitics -placement
 # The hold repair may use the kit's delay cells (HB*), which the platform's *xp* pattern bars:
 # one delay cell serves where two or three buffers would.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT)
 detailed_placement
 estimate_parasitics -placement
 global_connect

@@ -1,16 +1,18 @@
 # Clock wires run on M5 and above; the platform's average clock resistance is for the lower layers.
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the SRAMs on a macro tree of their own and clock them well ahead of the
-# registers. Their clock pins leave the net here and join the register tree afterwards.
-set ::sram_clock_pins {}
+# The tree builder would put the SRAMs and the lanes on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the net here and join the tree afterwards
+# (cts_post.tcl).
+set ::held_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master] || $master eq "re_lane"} {
     set pin [$inst findITerm clk]
     if {[$pin getNet] ne "NULL"} {
-      lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+      lappend ::held_clock_pins [list [$inst getName] [[$pin getNet] getName] $master]
       $pin disconnect
     }
   }
 }
-utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins held back from the tree."
+utl::info FLW 940 "[llength $::held_clock_pins] macro clock pins held back from the tree."
