@@ -84,7 +84,8 @@
       "+test=rst_sens",
       "+test=ahb",
       "+test=sensor",
-      "+test=edges"
+      "+test=edges",
+      "+test=commit"
     ]
   },
   "spec": "doc/function.rst",

@@ -76,8 +76,11 @@ module re_top_tb;
   end
 
   int clk_cycle = 0;
+  real hclk_rise_ns = 0.0;
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
+
+  always @(posedge hclk) hclk_rise_ns = $realtime;
 
   // Design under test
   logic         rst_n = 1'b0;
@@ -364,7 +367,8 @@ module re_top_tb;
 
   typedef enum int {
     FINAL_PLAN_NORMAL,
-    FINAL_PLAN_DROPS
+    FINAL_PLAN_DROPS,
+    FINAL_PLAN_HELD
   } final_plan_t;
 
   typedef struct {
@@ -653,6 +657,8 @@ module re_top_tb;
     logic [47:0] other;
     int due;
     bit b_slice;
+    if (final_plan == FINAL_PLAN_HELD)
+      return;
     data = fin_mem[lane*MAX_MBS+mb];
     b_slice = dec_mem[(lane*MAX_MBS+mb)*4][92];
     due = edge_cycle + final_delay_min;
@@ -847,6 +853,7 @@ module re_top_tb;
   bit          bus_error [BUS_SLOTS];
   bit          bus_aborted [BUS_SLOTS];
   bit          bus_alarm [BUS_SLOTS];
+  real         bus_edge_ns [BUS_SLOTS];
   int bus_issued = 0;
   int bus_started = 0;
   int bus_done = 0;
@@ -922,6 +929,7 @@ module re_top_tb;
           bus_error[slot] = response;
           bus_rdata[slot] = ahb_hrdata;
           bus_alarm[slot] = temp_alarm;
+          bus_edge_ns[slot] = hclk_rise_ns;
           bus_complete(bus_data_id, 1'b0);
           bus_data_id = -1;
           bus_error_first = 1'b0;
@@ -1916,6 +1924,131 @@ module re_top_tb;
     bus_expect(ADDR_MB_COUNT, 32'(case_mbs[0]), "MB_COUNT[0] after a write");
   endtask
 
+  // Commit latency of the final decision, seen at MB_COUNT
+  // hclk runs at exactly three clk periods, so final decisions sampled on three consecutive clk edges
+  // meet every phase of hclk. The mean delay to the MB_COUNT update then moves by one for every clk
+  // cycle added anywhere on the path, although each read only resolves one hclk cycle.
+  localparam int COMMIT_READS = 16;
+  localparam int COMMIT_PHASES = 3;
+  localparam int COUNT_PATH_CYCLES = 9;
+
+  int  commit_cycles = 6;
+  real fin_edge_ns = 0.0;
+
+  always @(posedge clk)
+    if (fin_valid)
+      fin_edge_ns = $realtime;
+
+  // The waiting MB's final decision, sampled the given number of clk edges after an hclk edge, with
+  // MB_COUNT of its lane read in every hclk cycle around it
+  task automatic measure_commit(input int lane, input int mb, input int phase, output real delay);
+    int ids [COMMIT_READS];
+    int first_new;
+    int transfer;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [11:0] addr;
+    addr = ADDR_MB_COUNT + 12'(4 * lane);
+    delay = 0.0;
+    bus_read(addr, count_before);
+    for (int i = 0; i < COMMIT_READS; i++)
+      ids[i] = bus_push(addr, 1'b0, '0);
+    @(posedge hclk);
+    repeat (phase) @(posedge clk);
+    final_inject_data = fin_mem[lane*MAX_MBS+mb];
+    final_inject = 1'b1;
+    bus_wait(ids[COMMIT_READS-1]);
+
+    first_new = -1;
+    for (int i = 0; i < COMMIT_READS; i++) begin
+      transfer = ids[i];
+      value = read_data(transfer);
+      if (value == count_before + 32'd1 && !refused(transfer)) begin
+        if (first_new < 0)
+          first_new = i;
+      end else if (value != count_before || first_new >= 0 || refused(transfer)) begin
+        fail($sformatf("lane %0d MB %0d: MB_COUNT read %0d of the commit window is 0x%08h, expected %0d then %0d",
+                       lane, mb, i, value, count_before, count_before + 32'd1));
+        return;
+      end
+    end
+    if (first_new < 0) begin
+      fail($sformatf("lane %0d MB %0d: MB_COUNT still %0d %0d hclk cycles after the final decision", lane, mb, count_before,
+                     COMMIT_READS));
+      return;
+    end
+    transfer = ids[0];
+    if (bus_edge_ns[transfer % BUS_SLOTS] >= fin_edge_ns) begin
+      fail($sformatf("lane %0d MB %0d: the commit window opened after the final decision", lane, mb));
+      return;
+    end
+    transfer = ids[first_new];
+    delay = (bus_edge_ns[transfer % BUS_SLOTS] - fin_edge_ns) / clk_period_ns;
+  endtask
+
+  // Three MBs per lane, each committed in another phase of hclk. The update must come commit_cycles
+  // plus COUNT_PATH_CYCLES after the edge that samples fin_valid: the lane reports the commit to the
+  // top's flop, then the count passes a gathering flop and the request flop on clk, two
+  // synchroniser flops and the counter on hclk.
+  task automatic test_commit();
+    real delay [LANES][COMMIT_PHASES];
+    real low;
+    real high;
+    real mean;
+    int figure;
+    int counts [LANES];
+    int drops;
+    string where;
+    watchdog_ns = 30000.0;
+    void'($value$plusargs("commit_cycles=%d", commit_cycles));
+    if (clk_period_ns * 3.0 < HCLK_PERIOD_NS - 0.001 || clk_period_ns * 3.0 > HCLK_PERIOD_NS + 0.001) begin
+      fail($sformatf("commit latency needs hclk at three clk periods, clk period is %0.3f ns", clk_period_ns));
+      finish_bench();
+    end
+    limit_mbs(COMMIT_PHASES);
+    final_plan = FINAL_PLAN_HELD;
+    phase_name = "commit latency";
+    source_mode = SOURCE_INTERLEAVE;
+    ready_mode = READY_ALWAYS;
+    for (int m = 0; m < COMMIT_PHASES; m++) begin
+      for (int k = 0; k < lane_count; k++) begin
+        while (dec_received[k] < 4 * (m + 1))
+          @(posedge clk);
+        measure_commit(k, m, m, delay[k][m]);
+      end
+    end
+
+    for (int k = 0; k < lane_count; k++) begin
+      where = k == 3 ? "lane 3 (short arm)" : $sformatf("lane %0d", k);
+      low = delay[k][0];
+      high = delay[k][0];
+      mean = 0.0;
+      for (int m = 0; m < COMMIT_PHASES; m++) begin
+        if (delay[k][m] < low)
+          low = delay[k][m];
+        if (delay[k][m] > high)
+          high = delay[k][m];
+        mean += delay[k][m] / real'(COMMIT_PHASES);
+      end
+      figure = int'($floor(mean + 0.001)) - COUNT_PATH_CYCLES;
+      note($sformatf("%s: MB_COUNT %0.2f %0.2f %0.2f clk cycles after the final decision, commit in %0d", where,
+                     delay[k][0], delay[k][1], delay[k][2], figure));
+      if (high - low < 1.99 || high - low > 2.01 || mean - low < 0.99 || mean - low > 1.01)
+        fail($sformatf("%s: the three final decisions did not meet three phases of hclk", where));
+      else if (figure != commit_cycles)
+        fail($sformatf("%s: final decision committed in %0d clk cycles, expected %0d", where, figure, commit_cycles));
+    end
+
+    wait_traffic_done(10000);
+    read_counters(counts, drops);
+    for (int k = 0; k < lane_count; k++)
+      if (counts[k] != COMMIT_PHASES)
+        fail($sformatf("MB_COUNT[%0d] is %0d, expected %0d", k, counts[k], COMMIT_PHASES));
+    if (drops != 0)
+      fail($sformatf("FIN_DROPS is %0d, expected 0", drops));
+    check_idle_status("after the commit measurements");
+  endtask
+
   // Sensor enable, codes, NEW, ALARM and temp_alarm
   task automatic test_sensor();
     logic [31:0] data;
@@ -2094,7 +2227,7 @@ module re_top_tb;
 
     // First case, λ table and RUN
     case (test_name)
-      "workload", "rst_main", "rst_ahb": start_case("workload");
+      "workload", "rst_main", "rst_ahb", "commit": start_case("workload");
       "pslice", "bslice", "rare": start_case(test_name);
       "burst", "rst_sens": start_case("short");
       "edges": start_case("nodecision");
@@ -2165,6 +2298,14 @@ module re_top_tb;
     await_prologue();
     if (test_name == "ahb") begin
       test_bus();
+      finish_bench();
+    end
+  end
+
+  initial begin : commit_run
+    await_prologue();
+    if (test_name == "commit") begin
+      test_commit();
       finish_bench();
     end
   end
