@@ -29,7 +29,7 @@ bench-lane:
 reset-x:
 	scripts/reset_x.sh
 
-# Continuous integration: function at both levels (mutants at the top), the lane's flow through
+# Continuous integration: function and coverage at both levels (mutants at the top), the lane's flow through
 # global placement, then the early sign-off of both levels. Function and flow run side by side.
 CI_LANE_RESULTS := $(BUILD)/re_lane_ci/results/asap7/re_lane/base
 
@@ -40,8 +40,8 @@ ci:
 	$(MAKE) ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/re_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/top_function
-	$(SIGNOFF) run signoff/re_lane.toml --only lock,design,bench -j 6 --out $(SIGNOFF_OUT)/lane_function
+	$(SIGNOFF) run signoff/re_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/top_function
+	$(SIGNOFF) run signoff/re_lane.toml --only lock,design,bench,coverage -j 6 --out $(SIGNOFF_OUT)/lane_function
 
 # The top's early check reads its synthesised netlist, which needs the lane's views; in CI they come
 # from the lane's globally placed database.
