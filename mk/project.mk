@@ -53,3 +53,63 @@ ci-flow:
 ci-early:
 	$(SIGNOFF) run signoff/re_lane.toml --early $(CI_LANE_RESULTS)/3_3_place_gp.odb -j 4 --out $(SIGNOFF_OUT)/lane_early
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
+
+# Own checks on the final netlists and layouts
+.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report sensor-ir signoff signoff-lane signoff-top \
+        own-checks
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --full --jobs $(THREADS)
+
+scan-shift-selftest:
+	$(PYTHON) scripts/scan_shift.py --selftest
+
+# Reads the parasitics of the whole sign-off runs (build/signoff/re_lane and re_top)
+flat-timing:
+	scripts/flat_timing.sh $(BUILD)/flat_timing
+
+# Every level from the committed files to GDS, the sign-off command on each, then the own checks.
+# A failing step does not stop the later ones; the target fails at the end if any did.
+signoff-lane:
+	$(MAKE) lane-gds
+	$(MAKE) lane-views
+	$(SIGNOFF) run signoff/re_lane.toml -j 8
+
+signoff-top:
+	$(MAKE) top-gds
+	$(SIGNOFF) run signoff/re_top.toml -j 8
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+check-final:
+	CHECK_LEVEL=re_lane CHECK_ODB=$(LANE_RESULTS)/6_final.odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_final.tcl
+	CHECK_LEVEL=re_top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/check_final.tcl
+
+# Insertion delay and skew of each level, one corner a session
+clock-report:
+	for corner in slow fast; do \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CLOCK_LEVEL=re_lane CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(LANE_RESULTS)/6_final.odb CLOCK_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CLOCK_LEVEL=re_top CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
+	done
+
+# Static drop at the sensor's supply pins, from the top's whole sign-off run
+sensor-ir:
+	$(PYTHON) scripts/sensor_pin_ir.py $(BUILD)/signoff/re_top/ir
+
+own-checks:
+	status=0; \
+	for check in reset-x scan-shift flat-timing check-final clock-report sensor-ir; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

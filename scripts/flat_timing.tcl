@@ -64,8 +64,8 @@ set sdc constraints/re_top_$mode.sdc
 
 # Parasitics: sign-off's extraction of this corner, the flow's final SPEF, named files, or none.
 # The default takes sign-off's when both levels have it.
-set signoff_top [setting FLAT_SIGNOFF_TOP build/signoff_runs/top_signoff]/parasitics/$corner.spef
-set signoff_lane [setting FLAT_SIGNOFF_LANE build/signoff_runs/lane_signoff]/parasitics/$corner.spef
+set signoff_top [setting FLAT_SIGNOFF_TOP build/signoff/re_top]/parasitics/$corner.spef
+set signoff_lane [setting FLAT_SIGNOFF_LANE build/signoff/re_lane]/parasitics/$corner.spef
 set flow_top build/re_top/results/asap7/re_top/base/6_final.spef
 set flow_lane build/re_lane/results/asap7/re_lane/base/6_final.spef
 set parasitics_source [setting FLAT_PARASITICS auto]
