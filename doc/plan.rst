@@ -139,3 +139,27 @@ leaving about 0.8% to the mesh and 0.2% to the straps. The analysis powers are
 1.1 mW per 256x64 SRAM, 0.7 mW per 128x64 SRAM and 0.2 mW for the sensor; each
 lane's power comes from its own sign-off run. SLVT cells stay at or below 25%
 of the cells at each level.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c74629b, the RTL of the first full pass to GDS.
+The checks run for the freeze called for no RTL change: structure and
+crossings on the placed and clock-tree databases pass with the allow and
+crossing entries in the sign-off configurations (the only driver fault was
+in the scan stitching, and the flow now removes it), and coverage is 99.4%
+of lines and branches at the top and 99.2% and 99.3% in the lane. The
+outline stays as doc/floorplan.rst derives it, since the lane's placed cells
+still fill 53.7% of its rows against the 54% it was sized for. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
+Three spots stay unreached by the bench and are left in place, because no
+input reaches them and removing them would only move the mutant draw:
+
+- re_lane_nbr lines 230 and 231, the no-source arm of the neighbour select,
+  since the walk order only looks up a position inside the MB for B of the
+  lower 16x8 partition and for A of the right 8x16 partition;
+- re_lane_seq line 322 and the pending-apply steps that hang on it (lines
+  245, 246, 311 and 312), for the reason given for the apply_pend_step
+  survivor in doc/verification.rst, which rests on reading and is not proved.
