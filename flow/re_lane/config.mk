@@ -68,3 +68,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 # Routing: the clock tree was estimated on M5 (cts_pre.tcl), so its wires stay on M4 to M6.
 export CLOCK_ROUTING_LAYERS = M4-M6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl
+
+# The first pass stops detailed routing after two iterations to bound its run time (iteration 0
+# alone took 65 minutes on four threads); the violations left are listed with the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 1

@@ -75,7 +75,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 
 # Routing: the clock tree was estimated on M5 (cts_pre.tcl), so its wires stay on M4 to M7.
 export CLOCK_ROUTING_LAYERS = M4-M7
+# Repair after global routing legalised and rerouted every few nets at the top and had done 6,000
+# of 32,666 nets after half an hour, so timing is repaired once, after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl
+# The first pass stops detailed routing after its first iteration to bound its run time; the
+# violations left are listed with the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Final report: M8 and M9 carry only the grid, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_rc.tcl
