@@ -21,7 +21,7 @@ LANE_VIEWS := $(BUILD)/re_lane/views
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
         lane-redo lane-do top-do lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
-        check ci lane-ci pictures clean
+        check ci lane-ci pictures pictures-final clean
 
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -139,13 +139,17 @@ pictures: $(PICTURES)
 
 # Make substitutes only the first % of a prerequisite, so each picture gets its own rule.
 define picture_rule
-$(ROOT)/runs/$(1)_place.png: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb
-	PICTURE_ODB=$$< PICTURE_SHAPES=$(BUILD)/$(1)/picture.txt \
+$(ROOT)/runs/$(1)_$(2).png: $(BUILD)/$(1)/results/asap7/$(1)/base/$(3).odb
+	PICTURE_ODB=$$< PICTURE_SHAPES=$(BUILD)/$(1)/picture_$(2).txt \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/scripts/picture_dump.tcl
-	klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd shapes=$(BUILD)/$(1)/picture.txt -rd png=$$@
+	klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd shapes=$(BUILD)/$(1)/picture_$(2).txt -rd png=$$@
 endef
-$(eval $(call picture_rule,re_lane))
-$(eval $(call picture_rule,re_top))
+$(eval $(call picture_rule,re_lane,place,3_place))
+$(eval $(call picture_rule,re_top,place,3_place))
+$(eval $(call picture_rule,re_lane,final,6_final))
+$(eval $(call picture_rule,re_top,final,6_final))
+FINAL_PICTURES := $(ROOT)/runs/re_lane_final.png $(ROOT)/runs/re_top_final.png
+pictures-final: $(FINAL_PICTURES)
 
 clean:
 	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci

@@ -13,6 +13,9 @@ picture_box $out die [$block getDieArea] $dbu
 picture_box $out core [$block getCoreArea] $dbu
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    continue
+  }
   if {[$inst isBlock]} {
     set kind macro
   } elseif {[string match SDF* $master] || [string match DFF* $master]} {
