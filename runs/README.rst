@@ -70,6 +70,57 @@ until then.
      -
      - 10,234
      - lane_cts_trial.rst
+   * - lane, first full pass (flow of commit 0767985 and later)
+     - re_lane
+     - global route
+     - -0.6
+     - -0.6
+     - 0 endpoints (3,532 + 389 hold buffers)
+     - 0
+     -
+     - 10,624
+     - first_full_pass.rst
+   * - top, first full pass, lane views from the lane's clock tree
+     - re_top
+     - clock tree
+     - -166 (flow report)
+     - -7,023
+     - 6,380 hold buffers
+     -
+     -
+     - 80,852
+     - first_full_pass.rst
+   * - top, first full pass
+     - re_top
+     - global route
+     - -725
+     - -11,502
+     - 398 endpoints
+     - 0
+     -
+     -
+     - first_full_pass.rst
+   * - top, first full pass, detailed route stopped after iteration 0
+     - re_top
+     - final report (extracted)
+     - -634
+     - -7,426
+     - 225 endpoints
+     - 0
+     - 11,267 router violations
+     - 81,504
+     - first_full_pass.rst
+   * - lane, first full pass, detailed route stopped after iteration 1
+     - re_lane
+     - final report (extracted)
+     - +20 (worst slack)
+     - 0
+     - 0 endpoints
+     - 0
+     - 2,822 router violations
+     - 10,624
+     - first_full_pass.rst
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
-placement, written by ``make pictures``).
+placement, written by ``make pictures``), re_lane_final.png and
+re_top_final.png (the final layouts, ``make pictures-final``).
