@@ -85,6 +85,6 @@ export DETAILED_ROUTE_END_ITERATION = 0
 
 # Final report: M8 and M9 carry only the grid, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_rc.tcl
-export GDS_ALLOW_EMPTY = fakeram.* thermal_sensor
+export GDS_ALLOW_EMPTY = fakeram.*|thermal_sensor
 # The lanes' layout, from the routed lane (make lane-views copies it beside the views)
 export ADDITIONAL_GDS = $(LANE_VIEWS)/re_lane.gds
