@@ -155,7 +155,7 @@ if {[catch {
   finish "re_top does not link with $lane_netlist ($linked); the warnings above name what is missing"
 }
 set lanes {}
-foreach inst [get_cells u_lane*] {
+foreach inst [get_cells -regexp {u_lane[0-9]+}] {
   if {[$inst is_leaf] || [get_property $inst ref_name] ne "re_lane"} {
     fail "[get_full_name $inst] is not an instance of the lane's netlist module"
   }
