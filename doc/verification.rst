@@ -246,3 +246,21 @@ that moves the draw onto another such mutant fails the check.
 Note that the main draw passes with no margin. All four of its survivors
 are equivalent, so an RTL change that moves the draw onto one more
 equivalent mutant fails the check, and a test cannot answer it.
+
+Checks on the netlists and layouts
+----------------------------------
+
+The bench run ``commit`` measures, for every lane, the cycles from the pin
+edge at which a final decision is sampled to the lane's commit, through the
+MB_COUNT register (a 9-cycle count path on top of the commit). It reads 6 at
+every lane, u_lane3 on the short arm included, and fails on any other value.
+
+``scripts/scan_shift.py`` traces every scan chain of the final netlists and
+shifts a pattern through it in Icarus with scan_en at 1. It fails on a fork,
+a break, a second driver, a chain on the wrong clock, a scan flop on no
+chain, or an output that does not follow the pattern. Its self-test cuts one
+chain and holds SE low on another and requires exactly those two to fail.
+
+The top's gate-level runs stop at the lane's own RTL assertions, which fire
+from a random power-up state before the reset reaches the lane. The lane's
+gate-level runs pass. That miss is listed in signoff/pending.
