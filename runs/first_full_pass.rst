@@ -211,9 +211,12 @@ Run on the final databases and netlists of this pass.
      - pass (RTL)
    * - commit latency, bench run ``commit``
      - pass on the RTL: 6 cycles at every lane, u_lane3 included
-   * - flat timing, ``make flat-timing``
-     - not run on this pass: it reads the parasitics of the whole sign-off
-       runs, which ended too late in the pass
+   * - flat timing, ``make flat-timing`` (func only)
+     - fail: the top's worst paths equal the hierarchical ones (setup -634 ps
+       at SS, hold -257 ps at FF), but hold inside the lanes reads down to
+       -18 ps at SS and -24 ps at FF (u_lane1) where the lane alone has
+       +0.5 ps, and 128 paths across the lane boundary miss hold at FF by up
+       to 147 ps (runs/flat_timing_first_pass.txt)
    * - drop at the sensor's supply pins, ``make sensor-ir``
      - pass: 0.085% on VDD and 0.093% on VSS of 0.7 V, from the top's
        sign-off drop files

@@ -50,7 +50,7 @@ records the pass and `runs/README.rst` has the run table.
 | Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final |
 | Scan shift through every chain | every chain shifts | 24 of 24 chains, every scan flop on a chain | make scan-shift |
 | Four-state reset | no control output unknown | pass | make reset-x |
-| Flat timing | met | not run on the final data | |
+| Flat timing, func | met | SS setup -634 ps, hold -229 ps; FF hold -257 ps (1,223 endpoints); hold inside the lanes down to -18 ps at SS and -24 ps at FF, against +0.5 ps for the lane alone | make flat-timing, runs/flat_timing_first_pass.txt |
 
 The specification's planned sizes are in ASAP7 cells: 52,000 per lane and
 28,000 for the top, the requirements' 26,000 and 14,000 at about two ASAP7
