@@ -256,9 +256,9 @@ has its output.
      - fail: the run was taken without --record
 
 ``signoff run signoff/re_top.toml -j 8`` reads the routed lane's views. When
-the pass was recorded it had run 25 minutes and was still in drc; the
-checks that had ended are below, and runs/signoff_re_top.txt has the output
-up to then.
+the pass was recorded it had run 57 minutes and was still in drc, with
+faults, levels and record to follow; the checks that had ended are below,
+and runs/signoff_re_top.txt has the output up to then.
 
 .. list-table:: re_top, checks that had ended
    :header-rows: 1
@@ -283,6 +283,8 @@ up to then.
      - fail: router violations of the unfinished routing, 542 shorts
    * - ir
      - pass: 1.32% on VDD at the 64 bumps a rail
+   * - mutants
+     - pass: 26 of 30 and 18 of 20
    * - equiv, rtl, bench, coverage, power, structure, crossings, corners,
        parasitics, grid, placement, sdc, constrained, exceptions
      - pass
