@@ -187,7 +187,8 @@ routed branches came out longer.
 Own checks
 ----------
 
-Run on the final databases and netlists of this pass.
+Run on the final databases and netlists of this pass; the output is in
+runs/own_checks_first_pass.txt.
 
 .. list-table::
    :header-rows: 1
