@@ -456,20 +456,27 @@ module re_lane
 
   // A final decision completes its commit three cycles after the lane's input flop took it: states
   // and registers are written at the end of the commit_go cycle, the line SRAMs one cycle later.
-  // The history flops feed only these checks.
+  // The history flops feed only these checks. The checks are armed once the lane has been seen in
+  // reset: before that, a simulation that starts from a random power-up state (the top's gate-level
+  // runs, where the lane's reset arrives some cycles after time zero) holds random history flops.
+  // checks_armed starts at zero by its declaration, which no power-up state can override.
   logic accept_seen;
   logic commit_seen;
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     accept_seen <= rst_q && fin_accept;
     commit_seen <= rst_q && commit_go;
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && accept_seen) begin
+    if (checks_armed && rst_q && accept_seen) begin
       assert (commit_go);
     end
-    if (rst_q && commit_seen) begin
+    if (checks_armed && rst_q && commit_seen) begin
       assert (line_write);
     end
   end
