@@ -14,9 +14,11 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$
        'DONT_USE_CELLS=$(DONT_USE)' RTL_DIR=$(RTL_DIR)
 
 LANE = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(BUILD)/re_lane
-TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_top/config.mk WORK_HOME=$(BUILD)/re_top
+# TOP_WORK lets a trial of the top run beside the build that a sign-off run is reading.
+TOP_WORK ?= $(BUILD)/re_top
+TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_top/config.mk WORK_HOME=$(TOP_WORK)
 LANE_RESULTS := $(BUILD)/re_lane/results/asap7/re_lane/base
-TOP_RESULTS := $(BUILD)/re_top/results/asap7/re_top/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/re_top/base
 LANE_VIEWS := $(BUILD)/re_lane/views
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
