@@ -69,6 +69,5 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export CLOCK_ROUTING_LAYERS = M4-M6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl
 
-# The first pass stops detailed routing after two iterations to bound its run time (iteration 0
-# alone took 65 minutes on four threads); the violations left are listed with the sign-off run.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs to the router's own end (no iteration cap): iteration 0 leaves about 20,000
+# violations at this density and takes 34 minutes on eight threads; the later iterations are shorter.
