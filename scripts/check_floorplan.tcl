@@ -8,21 +8,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set misses 0
-
-proc miss {text} {
-  upvar #0 misses misses
-  incr misses
-  puts "MISS $text"
-}
-
-proc pass {text} {
-  puts "ok   $text"
-}
-
-proc um {value} {
-  return [expr {$value / $::dbu}]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Flow settings, as make reads them from the level's configuration
 proc setting {name} {
@@ -33,16 +19,6 @@ proc setting {name} {
     return ""
   }
   return [string trim $value]
-}
-
-proc insts_of {pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
 }
 
 # Centre of an instance's signal pins, to tell which edge they are on
@@ -60,16 +36,6 @@ proc pin_side {inst} {
   }
   set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
   return [expr {$mean < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
-}
-
-proc box {rect} {
-  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-}
-
-proc overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
 # Port sides: each pattern's pins on one side

@@ -3,17 +3,7 @@
 # Runs in the flow's environment (make run) with CHECK_ODB and CHECK_SDC, once for each mode;
 # CHECK_GRID_ONLY=1 for a database before detailed placement.
 # Exits with 1 on any miss.
-set misses 0
-
-proc miss {text} {
-  upvar #0 misses misses
-  incr misses
-  puts "MISS $text"
-}
-
-proc pass {text} {
-  puts "ok   $text"
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env(SLOW_LIB_FILES) {

@@ -2,13 +2,7 @@
 # Runs in the flow's environment (make run) with CLOCK_LEVEL, CLOCK_ODB, CLOCK_CORNER (slow or fast)
 # and, for a routed level, CLOCK_SPEF. Exits with 1 when an input is missing or a clock sink
 # is left without a clock.
-set misses 0
-
-proc miss {text} {
-  upvar #0 misses misses
-  incr misses
-  puts "MISS $text"
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
