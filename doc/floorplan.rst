@@ -157,6 +157,14 @@ which the rows are cut, a placement blockage and routing obstructions on M1
 to M4 over the macro and the ring, so that no cell stands in it and no signal
 crosses it below M5. The sensor's pins are on M5.
 
+Above the halo the column has no rows and a hard placement blockage up to
+the lanes' top edge. That part of the column meets the hub only through the
+gap of under 2 um between u_lane1's top edge and the notch, so a repeater
+there reaches the hub only by a long detour: in the first pass 68 placement
+buffers stood there, with input slews up to 2.58 ns. The hub's nets to the
+south strip get their repeaters in the channel between u_lane0 and u_lane1 or
+in the strip, and cross u_lane1 on M7.
+
 Power grid
 ----------
 
@@ -171,9 +179,11 @@ Power grid
        straps
    * - re_top
      - M1, M2, M5 and M6 as in the lane between the macros; M7 straps
-       0.544 um wide every 10.8 um; M8 and M9 straps 1.6 um wide every
-       21.6 um; the lanes' M6 pins under the M7 straps; the staging SRAMs'
-       M4 pins under the M5 straps
+       0.544 um wide every 10.8 um; M8 and M9 straps 2 um wide every
+       10.8 um (the widest pdngen allows, at half the first pass's pitch,
+       since 1.6 um every 21.6 um left 2.87% of drop at u_lane2 once the lanes
+       counted with their own power); the lanes' M6 pins under the M7
+       straps; the staging SRAMs' M4 pins under the M5 straps
    * - u_tsens
      - straps of its own on M7 (0.544 um every 4.8 um) over its M6 pins, tied
        to the M8 and M9 straps over the sensor column; the halo keeps the

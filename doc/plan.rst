@@ -88,7 +88,13 @@ Clocking
 
 clk (900 MHz) has one tree in the top that drives the hub, the south strip
 and the four lane clock pins, balanced to the latency inside the lanes'
-timing views. Every signal that crosses a lane boundary is registered on both
+timing views. The tree has two root buffers below the clock pin, one for the
+sinks north of the lane row (the hub and the channel under u_lane3) and one
+for the south strip, so that no branch serves both sides of a lane: in the
+first pass, branches that did so ran up to 500 ps of wire over the lanes on
+M7. Each lane's clock pin is driven by a buffer of its own just outside the
+pin, tapped from the tree where the clock arrives early by the lane's
+insertion delay. Every signal that crosses a lane boundary is registered on both
 sides. hclk (300 MHz) serves the AHB block at the west end of the south strip
 and the crossing flops. sens_clk (25 MHz) runs from the west edge to the
 sensor column and passes a clock gate that scan_en closes. The three clocks

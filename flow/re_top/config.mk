@@ -71,6 +71,10 @@ export CTS_MAX_BUFFER_PERCENT = 50
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+# clk's sinks north of the lane row (the hub and the channel under u_lane3) and south of it (the
+# south strip) get a root buffer each, so that no branch of the tree crosses a lane (cts_pre.tcl).
+# The lane row's top edge is at 143.91 um; the channels' sinks below 140 um belong to the south.
+export CLOCK_SPLIT = clk 140
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 
 # Routing: the clock tree was estimated on M5 (cts_pre.tcl), so its wires stay on M4 to M7.
@@ -79,9 +83,8 @@ export CLOCK_ROUTING_LAYERS = M4-M7
 # of 32,666 nets after half an hour, so timing is repaired once, after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre.tcl
-# The first pass stops detailed routing after its first iteration to bound its run time; the
-# violations left are listed with the sign-off run.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing runs to the router's own end (no iteration cap); iteration 0 took 55 minutes on
+# seven threads in the first pass and left 11,267 violations.
 
 # Final report: M8 and M9 carry only the grid, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_rc.tcl

@@ -1,10 +1,13 @@
 set block [ord::get_db_block]
 
-# Tree buffers of one root net (the tree builder names its buffers after it)
+# Tree buffers of one root net (the tree builder names its buffers after it), with the region
+# roots of cts_pre.tcl and the trees under them
 proc tree_buffers {block root} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[regexp "^(clkbuf|delaybuf)_(leaf_|regs_)?\[0-9_\]+(f_)?${root}(_regs)?\$" [$inst getName]]} {
+    set name [$inst getName]
+    if {[regexp "^(clkbuf|delaybuf)_(leaf_|regs_)?\[0-9_\]+(f_)?${root}(_north|_south)?(_regs)?\$" $name]
+        || [regexp "^${root}_(north|south)_root\$" $name]} {
       lappend found $inst
     }
   }
@@ -91,8 +94,13 @@ if {[llength $lanes] > 0} {
     set net [odb::dbNet_create $block "${name}_clk_tap"]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clk_tap_buffer"]
-    lassign [[$tap findITerm Y] getAvgXY] found tx ty
-    $buffer setLocation [expr {int(($tx + $x) / 2)}] [expr {int(($ty + $y) / 2)}]
+    # The buffer stands just outside the lane's clock pin, so that the pin sees a sharp edge: the
+    # lane's hold inside depends on it (first pass: -24 ps flat against +0.5 ps alone, worst
+    # where the tap's wire ran furthest).
+    set lane_box [[$block findInst $name] getBBox]
+    set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+    set by [expr {$y <= [$lane_box yMin] + $gap ? [$lane_box yMin] - $gap : $y}]
+    $buffer setLocation [expr {int($x)}] [expr {int($by)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
     [$buffer findITerm Y] connect $net

@@ -99,6 +99,14 @@ foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$box
 }
 
+# The column above the sensor's halo meets the hub only through the gap of under 2 um between
+# u_lane1's top edge and the notch, so a repeater placed there reaches the hub by a long detour
+# (first pass: 68 placement buffers there, input slews up to 2.58 ns). No cell goes there; the
+# repeaters of the hub's nets to the south strip stand in the channel between u_lane0 and u_lane1
+# or in the strip, and their wires cross u_lane1 on M7.
+odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [lindex $box 3] \
+  [expr {round($lane2_x * $dbu)}] [expr {round(($lane0_y + $lane_h) * $dbu)}]
+
 # Staging SRAMs: two rows of two facing pairs in the hub, between u_lane3 and the notch. The
 # pins are on the master's west edge, so the west SRAM of a pair is mirrored and both face the
 # pair's channel. Pairs go by stage: 0 and 3 to the west next to u_lane3, 1 and 2 to the east.

@@ -4,16 +4,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The detailed placer rounds the halo's blockage out to whole sites, so the rows stop two sites
 # short of it.
+# The same cut clears the sensor column above the halo, which macro_place_top.tcl keeps free of
+# cells by a hard blockage (its rows would otherwise get taps and end caps).
 set halo [expr {round($::env(TOP_SENSOR_HALO) * $dbu) + 108}]
+set cuts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "thermal_sensor"} {
     continue
   }
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
+  lappend cuts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set sensor_top [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMin] > $sensor_top} {
+    lappend cuts [list [expr {[$box xMin] - 108}] [$box yMin] [expr {[$box xMax] + 108}] [$box yMax]]
+  }
+}
+foreach cut $cuts {
+  lassign $cut x0 y0 x1 y1
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
