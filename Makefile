@@ -22,7 +22,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/re_top/base
 LANE_VIEWS := $(BUILD)/re_lane/views
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
-        lane-redo lane-do top-do lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
+        lane-redo lane-do top-do lane-eco top-eco lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
         check ci lane-ci pictures pictures-final clean
 
 synth: lane-synth top-synth
@@ -70,6 +70,14 @@ lane-do:
 
 top-do:
 	for stage in $(STAGES); do $(TOP) do-$$stage || exit 1; done
+
+# ECO stage on a routed level (flow/scripts/eco.tcl): repairs with the final extraction, routes the
+# touched nets and writes 5_route.odb; then make lane-do STAGES="finish gds" (or top-do).
+lane-eco:
+	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+
+top-eco:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 
 # Lane views for the top, one session a corner, from the routed lane with its extracted parasitics
 # (or from an earlier stage's database with estimated ones, as in CI). The routed lane's GDS goes
