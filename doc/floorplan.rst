@@ -16,7 +16,7 @@ follows from the lane, and the lane follows from its placed cell area.
      - u_lane0, a 12 um channel, u_lane1, the sensor column, u_lane2 under
        the notch
    * - sensor column
-     - u_tsens and its 4 um halo, repeaters beside it
+     - u_tsens and its 4 um halo; no other cell (see below)
    * - short arm
      - u_lane3 above u_lane0 with an 11 um channel under it, then the hub
        against the notch's west edge
@@ -157,13 +157,16 @@ which the rows are cut, a placement blockage and routing obstructions on M1
 to M4 over the macro and the ring, so that no cell stands in it and no signal
 crosses it below M5. The sensor's pins are on M5.
 
-Above the halo the column has no rows and a hard placement blockage up to
-the lanes' top edge. That part of the column meets the hub only through the
-gap of under 2 um between u_lane1's top edge and the notch, so a repeater
-there reaches the hub only by a long detour: in the first pass 68 placement
-buffers stood there, with input slews up to 2.58 ns. The hub's nets to the
-south strip get their repeaters in the channel between u_lane0 and u_lane1 or
-in the strip, and cross u_lane1 on M7.
+The rest of the column has no rows and a hard placement blockage, and so do
+the rows between the lane row's top edge and the core's edge under the notch.
+The column meets the hub only through the gap of under 2 um between
+u_lane1's top edge and the notch, so a repeater in it reaches the hub only by
+a long detour: in the first pass 68 placement buffers stood above the
+sensor, with input slews up to 2.58 ns, and with only those rows blocked the
+next worst nets ran round u_lane1 to buffers in the rows under the notch and
+beside the sensor (runs/second_pass.rst). The sensor's own nets are short.
+The hub's nets to the south strip get their repeaters in the channel between
+u_lane0 and u_lane1 or in the strip, and cross u_lane1 on M7.
 
 Power grid
 ----------

@@ -120,6 +120,56 @@ until then.
      - 2,822 router violations
      - 10,624
      - first_full_pass.rst
+   * - lane, second pass, detailed route to the router's end (flow of commit a91ea8a)
+     - re_lane
+     - final report (extracted); whole sign-off run PASS
+     - +16.8 (worst slack)
+     - 0
+     - +0.8 (sign-off, FF)
+     - 0
+     - 0 router violations; deck clean
+     - 8,407 (cells)
+     - second_pass.rst, signoff_re_lane.txt
+   * - top, first-pass layout, complete whole sign-off run
+     - re_top
+     - sign-off (extracted)
+     - -634
+     - -6,839 (40 endpoints)
+     - -257 (FF)
+     - 0
+     - 6,730 router violations, 501 deck markers
+     - 5,282 (cells)
+     - second_pass.rst, signoff_re_top.txt
+   * - top, second-pass flow: clock root per side, column above the sensor's halo blocked, M8/M9 2 um every 10.8 um (commit 2d38ef8)
+     - re_top
+     - global route
+     - -581
+     - -1,513
+     -
+     - 0
+     -
+     -
+     - second_pass.rst
+   * - top, as above, and the rows under the notch blocked
+     - re_top
+     - global route
+     - -336
+     - -3,443
+     -
+     - 0
+     -
+     -
+     - second_pass.rst
+   * - top, as above, and the whole sensor column blocked
+     - re_top
+     - global route
+     - -320
+     - -2,213
+     -
+     - 0
+     -
+     -
+     - second_pass.rst
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

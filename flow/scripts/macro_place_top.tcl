@@ -99,13 +99,18 @@ foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$box
 }
 
-# The column above the sensor's halo meets the hub only through the gap of under 2 um between
-# u_lane1's top edge and the notch, so a repeater placed there reaches the hub by a long detour
-# (first pass: 68 placement buffers there, input slews up to 2.58 ns). No cell goes there; the
-# repeaters of the hub's nets to the south strip stand in the channel between u_lane0 and u_lane1
-# or in the strip, and their wires cross u_lane1 on M7.
-odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [lindex $box 3] \
+# The sensor column meets the hub only through the gap of under 2 um between u_lane1's top edge and
+# the notch, so a repeater placed there reaches the hub by a long detour (first pass: 68
+# placement buffers above the sensor, input slews up to 2.58 ns; with those rows blocked, the
+# next worst net ran from the hub round u_lane1 to a buffer beside the sensor). No cell goes into
+# the column: the sensor's own nets are short, and the repeaters of the hub's nets to the south
+# strip stand in the channel between u_lane0 and u_lane1 or in the strip, their wires crossing
+# u_lane1 on M7. The same holds for the rows between the lane row's top edge and the core's edge
+# under the notch.
+odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round($lane0_y * $dbu)}] \
   [expr {round($lane2_x * $dbu)}] [expr {round(($lane0_y + $lane_h) * $dbu)}]
+odb::dbBlockage_create $block [expr {round($notch_x * $dbu)}] [expr {round(($lane0_y + $lane_h) * $dbu)}] \
+  [$core xMax] [expr {round($notch_y * $dbu)}]
 
 # Staging SRAMs: two rows of two facing pairs in the hub, between u_lane3 and the notch. The
 # pins are on the master's west edge, so the west SRAM of a pair is mirrored and both face the

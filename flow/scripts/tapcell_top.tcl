@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The detailed placer rounds the halo's blockage out to whole sites, so the rows stop two sites
 # short of it.
-# The same cut clears the sensor column above the halo, which macro_place_top.tcl keeps free of
-# cells by a hard blockage (its rows would otherwise get taps and end caps).
+# The same cut clears every hard placement blockage: the sensor column and the rows under the
+# notch, which macro_place_top.tcl keeps free of cells (their rows would otherwise get taps and
+# end caps).
 set halo [expr {round($::env(TOP_SENSOR_HALO) * $dbu) + 108}]
 set cuts {}
 foreach inst [$block getInsts] {
@@ -15,11 +16,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend cuts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  set sensor_top [$box yMax]
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box yMin] > $sensor_top} {
+  if {![$blockage isSoft]} {
     lappend cuts [list [expr {[$box xMin] - 108}] [$box yMin] [expr {[$box xMax] + 108}] [$box yMax]]
   }
 }

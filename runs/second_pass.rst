@@ -1,0 +1,157 @@
+Second pass
+===========
+
+The second pass routes the lane to the router's end and signs it off, takes
+the top's first-pass layout through a complete whole sign-off run, and changes
+the top's floorplan, grid and clock tree for the causes that run showed. The
+changed top flow was taken to global routing, not to GDS.
+
+Lane
+----
+
+Detailed routing now runs without an iteration cap (flow of commit a91ea8a)
+from the lane's global route of the first pass. The router's violation count
+after each iteration was 19,654, 2,822, 2,145, 59, 2, 2 and 0; the run took
+2 h 57 min on eight threads beside the top's runs. The flow's final report
+gives +16.8 ps of setup slack at SS.
+
+``signoff run signoff/re_lane.toml -j 8 --record`` on that layout (RTL of
+commit 85f19d3) says SIGNOFF PASS: 27 checks pass and none fails
+(runs/signoff_re_lane.txt). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS
+     - +16.8 ps
+   * - hold slack
+     - +0.8 ps
+   * - clock skew, port skew, latency
+     - 53.9 ps, 16.3 ps, 319 ps
+   * - static IR drop
+     - 0.37% (2.62 mV)
+   * - routing, DRC, LVS
+     - clean
+   * - power, lane workload
+     - 30.95 mW
+   * - coverage, lines and branches
+     - 99.24%, 99.29%
+   * - mutants, all and control draws
+     - 27 of 30, 18 of 20
+
+The own checks on the routed lane are in runs/own_checks_lane_routed.txt:
+every chain shifts, SLVT cells are 17.7% of cells, and the utilisation of
+59.7% stays a miss against 54%. The clock report shows one line SRAM at
+196.8 ps at SS, 138 ps before the earliest register; sign-off's setup and hold
+pass with it, and it is left as it is. The abstract written from the routed
+lane is the same file as before, so the top's floorplans of this pass hold.
+
+Top, first-pass layout
+----------------------
+
+``signoff run signoff/re_top.toml -j 6 --record`` on the first pass's top
+(RTL of commit 85f19d3, where the lane's checks wait for the lane's reset)
+ran to the end in 7,873 s, most of it in drc (runs/signoff_re_top.txt):
+SIGNOFF FAIL with 20 checks passing. gatesim now passes 24 of 24 runs. ir
+fails at 2.87% (VDD) and 2.99% (VSS) at u_lane2 against the top's 2%: this is
+the first run in which each lane counted with its own run's 31 mW (before,
+only with its Liberty's power). macros, routing, drc, lvs, slack, clocks,
+electrical and levels stay open, as listed in signoff/pending.
+
+Top flow changes
+----------------
+
+Each change answers a line of that run or of the layout; each was judged at
+the clock tree or at global routing, on the same synthesised netlist.
+
+Clock. A branch of the first tree served registers both north and south of
+the lane row, with its wire over a lane on M7 (up to 500 ps of wire; plain
+registers from 489 to 949 ps at SS, extracted). CLOCK_SPLIT gives clk's
+sinks north of 140 um and south of it a root buffer each; the tree builder
+takes both as branches of clk and balances them. Each lane's clock buffer
+now stands 3 um outside the lane's pin. At the clock-tree stage (SS,
+placement estimates; scripts/clock_report.tcl on 4_cts.odb of the trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - staging SRAMs
+     - 8
+     - 605.8
+     - 706.0
+     - 100.1
+   * - gated registers
+     - 5,019
+     - 582.7
+     - 615.8
+     - 33.1
+   * - lane clock pins
+     - 4
+     - 410.7
+     - 487.2
+     - 76.5
+   * - plain registers
+     - 1,268
+     - 536.6
+     - 670.4
+     - 133.8
+   * - all of clk
+     - 6,299
+     - 410.7
+     - 706.0
+     - 295.3
+
+against 645 ps over all of clk in the first pass's final layout. The SRAMs
+now come 50 to 100 ps after the registers, which costs their read paths.
+
+Sensor column. In the first pass the worst setup path (-634 ps) ran through
+a placement buffer at the top of the sensor column, which reaches the hub only
+through a gap of under 2 um between u_lane1 and the notch, and the 242 slew
+misses were on such nets. Three floorplans were taken to global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells kept out of
+     - WNS at global route (ps)
+     - TNS (ps)
+     - Worst net
+   * - the column above the sensor's halo
+     - -581
+     - -1,513
+     - hub to a buffer in the rows above the column, round u_lane1 (100 fF)
+   * - and the rows under the notch
+     - -336
+     - -3,443
+     - hub to a buffer beside the sensor, round u_lane1 (93 fF)
+   * - the whole column and the rows under the notch
+     - -320
+     - -2,213
+     - u_stage2 control nets from the hub to the strip through the channel (68 fF each, 425 and 352 ps of wire)
+
+Global routing overflowed in none of them, and M7 carried under 0.4% of
+its capacity: the router takes few nets over the lanes.
+
+Grid. The top's M8 and M9 straps were 1.6 um wide every 21.6 um; they are now
+2 um wide (pdngen's maximum on these layers) every 10.8 um, 2.5 times the
+conductance, and the IR feed points are written again from the new straps.
+The drop has not been measured on a routed top with this grid.
+
+Not done in this pass
+---------------------
+
+- The top with the changed flow was not routed. Its first iteration of
+  detailed routing takes about an hour on eight threads, and the lane's run
+  to the router's end took three.
+- No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
+  without routing) on the first pass's top took setup from -634 to -429 ps
+  with estimated wires on the new nets; the cause lies in the floorplan.
+- Flat timing with the routed lane reads the first-pass top (see
+  runs/flat_timing_lane_routed.txt).

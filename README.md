@@ -12,45 +12,47 @@ sensor macro, in ASAP7 at 900 MHz.
 
 ![re_top after routing](runs/re_top_final.png)
 
-**Status: not signed off.** Both levels have been taken once from the frozen
-RTL (commit c74629b) through clock trees, routing and GDS, and the sign-off
-command has been run on each; `signoff/pending` lists every open item with its
-figure and cause. The pass is not clean: detailed routing was stopped after
-two iterations in the lane and one at the top to reach GDS, and the top's
-clock tree misses its skew targets because its branches detour round the
-lanes. The lane's whole run fails only on routing, DRC, LVS and the missing
-record; the top's whole run was still in DRC when the pass was recorded. The figures below come from the runs named in
-the last column, on the flow of commit a37faaa (the top read the lane's views from
-an earlier clock-tree run of the lane); `runs/first_full_pass.rst`
-records the pass and `runs/README.rst` has the run table.
+**Status: re_lane is signed off; re_top is not.** The lane partition, routed
+to the router's end, passes the sign-off command's whole run (SIGNOFF PASS,
+27 checks; flow of commit a91ea8a, RTL of commit 85f19d3, recorded in
+runs/signoff.csv). The top has one complete whole run, on its first-pass
+layout (SIGNOFF FAIL: 20 checks pass; ir fails; macros, routing, drc, lvs,
+slack, clocks, electrical and levels are open), and `signoff/pending` lists
+every open item with its figure and cause. The top's flow has since changed
+for the causes that run showed (a clock root on each side of the lane row, no
+cells in the sensor column or under the notch, a denser M8/M9 grid); these
+changes were judged at the clock tree and at global routing, and the top has
+not yet been routed with them. `runs/second_pass.rst` records this pass,
+`runs/first_full_pass.rst` the first, and `runs/README.rst` has the run table.
+The figures below name their runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +20.2 ps; top -634 ps (40 endpoints) | sign-off runs, runs/first_full_pass.rst |
-| Hold at FF and SS, routed | met | lane +0.5 ps at FF; top -257 ps (156 endpoints at FF, mostly scan paths) | sign-off runs |
-| Clock tree | ASAP7: port registers within 5% of the period of the mean | lane skew 53 ps, port skew 17 ps, latency 319 ps (pass); top port skew 101 ps (fail) | sign-off runs, make clock-report |
-| Routing and DRC | no router violation, clean deck | lane 2,822 router violations after two iterations, 29 deck markers; top 11,267 after one | sign-off runs |
-| LVS | clean | lane 134 shorts, top 542 shorts (unfinished routing) | sign-off runs |
-| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%, top 1.32% (VDD) | sign-off runs |
-| Drop at the sensor's supply pins | at most 1% | 0.085% (VDD), 0.093% (VSS) | make sensor-ir on the top's run |
-| Power, lane workload | report | 30.95 mW (19.5 mW in the SRAMs) | lane sign-off run |
-| Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | sign-off bench |
-| Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | sign-off runs |
-| Gate-level bench | every run passes | lane 8 of 8 items; top stops on a lane RTL assertion from a random power-up state | sign-off runs |
-| Equivalence, RTL against netlist | proved | pass at both levels | sign-off runs |
-| Crossings, structure | pass | pass at both levels with listed entries | sign-off runs |
-| Coverage | 90% of lines and branches | top 99.4% / 99.4%, lane 99.2% / 99.3% | sign-off runs |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20 (mutants run on the bench with the commit run); lane 27 of 30 and 18 of 20 | sign-off runs |
-| Lane size | planned 52,000 cells | 58,835 (13% over) | lane sign-off run |
-| Lane utilisation | 54% | 59.7% routed (53.7% placed) | make check-final, make check |
-| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final |
+| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +16.8 ps (pass); top -634 ps (40 endpoints) | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Hold at FF and SS, routed | met | lane +0.8 ps (pass); top -257 ps at FF (156 endpoints, mostly scan paths) | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Clock tree | ASAP7: port registers within 5% of the period of the mean | lane skew 53.9 ps, port skew 16.3 ps, latency 319 ps (pass); top port skew 101 ps (fail) | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Routing and DRC | no router violation, clean deck | lane clean (0 router violations after 7 iterations); top 6,730 router violations and 501 deck markers after one routing iteration | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| LVS | clean | lane clean; top 542 shorts (unfinished routing) | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 2.87% (VDD), 2.99% (VSS), fail, with the first pass's grid | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Drop at the sensor's supply pins | at most 1% | 0.088% (VDD), 0.102% (VSS) | make sensor-ir on the top's whole run (runs/sensor_ir_top_whole_run.txt) |
+| Power, lane workload | report | lane 30.95 mW; top 164.9 mW with four lanes | lane whole run (runs/signoff_re_lane.txt); top whole run, first-pass layout (runs/signoff_re_top.txt) |
+| Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | sign-off bench, both runs |
+| Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | both whole runs |
+| Gate-level bench | every run passes | lane 8 of 8 items, top 24 of 24 | both whole runs |
+| Equivalence, RTL against netlist | proved | pass at both levels | both whole runs |
+| Crossings, structure | pass | pass at both levels with listed entries | both whole runs |
+| Coverage | 90% of lines and branches | top 99.39% / 99.42%, lane 99.24% / 99.29% | both whole runs |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 at both levels | both whole runs |
+| Lane size | planned 52,000 cells | 58,835 (13% over) | lane whole run (runs/signoff_re_lane.txt) |
+| Lane utilisation | 54% | 59.7% routed (53.7% placed), listed miss | make check-final (runs/own_checks_lane_routed.txt) |
+| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final (runs/own_checks_first_pass.txt) |
 | SLVT share | at most 25% of cells | lane 17.7%, top 4.1% | make check-final |
-| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final |
-| Scan shift through every chain | every chain shifts | 24 of 24 chains, every scan flop on a chain | make scan-shift |
+| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final (first-pass top) |
+| Scan shift through every chain | every chain shifts | routed lane 4 of 4 chains; first pass 24 of 24 chains | make scan-shift |
 | Four-state reset | no control output unknown | pass | make reset-x |
-| Flat timing, func | met | SS setup -634 ps, hold -229 ps; FF hold -257 ps (1,223 endpoints); hold inside the lanes down to -18 ps at SS and -24 ps at FF, against +0.5 ps for the lane alone | make flat-timing, runs/flat_timing_first_pass.txt |
+| Flat timing, func and shift | met | first pass: SS setup -634 ps (func; shift met), hold -229 ps SS, -257 ps FF; with the routed lane in the first-pass top: hold inside u_lane1 -16.7 ps SS, -23.5 ps FF (lane alone +0.8 ps), 128 boundary hold misses at FF | make flat-timing, runs/flat_timing_first_pass.txt, runs/flat_timing_lane_routed.txt |
 
 The specification's planned sizes are in ASAP7 cells: 52,000 per lane and
 28,000 for the top, the requirements' 26,000 and 14,000 at about two ASAP7
