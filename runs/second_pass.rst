@@ -72,44 +72,44 @@ registers from 489 to 949 ps at SS, extracted). CLOCK_SPLIT gives clk's
 sinks north of 140 um and south of it a root buffer each; the tree builder
 takes both as branches of clk and balances them. Each lane's clock buffer
 now stands 3 um outside the lane's pin. At the clock-tree stage (SS,
-placement estimates; scripts/clock_report.tcl on 4_cts.odb of the trial):
+placement estimates; scripts/clock_report.tcl on the trials' 4_cts.odb), in
+ps, min to max (spread):
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
      - Count
-     - Min (ps)
-     - Max (ps)
-     - Spread (ps)
+     - Column above the halo blocked (commit 2d38ef8)
+     - Whole column and notch rows blocked (commit c67a348)
    * - staging SRAMs
      - 8
-     - 605.8
-     - 706.0
-     - 100.1
+     - 605.8 to 706.0 (100.1)
+     - 712.0 to 834.6 (122.6)
    * - gated registers
      - 5,019
-     - 582.7
-     - 615.8
-     - 33.1
+     - 582.7 to 615.8 (33.1)
+     - 677.0 to 795.9 (118.9)
    * - lane clock pins
      - 4
-     - 410.7
-     - 487.2
-     - 76.5
+     - 410.7 to 487.2 (76.5)
+     - 530.6 to 611.2 (80.6)
    * - plain registers
      - 1,268
-     - 536.6
-     - 670.4
-     - 133.8
+     - 536.6 to 670.4 (133.8)
+     - 665.6 to 830.4 (164.9)
    * - all of clk
      - 6,299
-     - 410.7
-     - 706.0
-     - 295.3
+     - 410.7 to 706.0 (295.3)
+     - 530.6 to 834.6 (304.0)
 
-against 645 ps over all of clk in the first pass's final layout. The SRAMs
-now come 50 to 100 ps after the registers, which costs their read paths.
+against 645 ps over all of clk in the first pass's final layout (extracted).
+The second trial's placement gave a longer tree (120 ps more latency) and
+gated branches spread over 119 ps instead of 33; the tree builder's balance
+of the gated branches varies with the placement, and the next step is to
+judge it at global route together with the fix for the hub's nets to the
+strip (last section). The SRAMs come 50 to
+100 ps after the registers, which costs their read paths.
 
 Sensor column. In the first pass the worst setup path (-634 ps) ran through
 a placement buffer at the top of the sensor column, which reaches the hub only
@@ -150,6 +150,12 @@ Not done in this pass
 - The top with the changed flow was not routed. Its first iteration of
   detailed routing takes about an hour on eight threads, and the lane's run
   to the router's end took three.
+- The hub's nets to the south strip still run through the channel between
+  u_lane0 and u_lane1 (M7 carries under 0.4% of its capacity): the worst
+  paths at global route are u_stage2's control and read nets with 350 to
+  760 ps of wire. Routing them over u_lane1 on M7, by layer range or a
+  non-default rule for those nets, is the next change to judge at global
+  route.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.
