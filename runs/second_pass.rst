@@ -151,11 +151,13 @@ Not done in this pass
   detailed routing takes about an hour on eight threads, and the lane's run
   to the router's end took three.
 - The hub's nets to the south strip still run through the channel between
-  u_lane0 and u_lane1 (M7 carries under 0.4% of its capacity): the worst
-  paths at global route are u_stage2's control and read nets with 350 to
-  760 ps of wire. Routing them over u_lane1 on M7, by layer range or a
-  non-default rule for those nets, is the next change to judge at global
-  route.
+  u_lane0 and u_lane1: the worst paths at global route are u_stage2's
+  control and read nets with 350 to 760 ps of wire. In the last trial's
+  global route (5_1_grt.odb of commit c67a348's flow) not one M7 guide lies
+  over a lane (13 in the channel, 12 elsewhere), although the lanes' abstract
+  obstructs only M1 to M6 and M7 keeps 68% of its capacity. Why the global
+  router takes no route over a lane is the next question, then routing those
+  nets over u_lane1 on M7.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.
