@@ -10,13 +10,13 @@ the lane commits its states and neighbour data. The design is four hardened
 lane partitions (`re_lane`) and a top (`re_top`) with 32 SRAMs and a thermal
 sensor macro, in ASAP7 at 900 MHz.
 
-![re_top after routing](runs/re_top_final.png)
+![re_top after routing, first pass](runs/re_top_final.png)
 
 **Status: re_lane is signed off; re_top is not.** The lane partition, routed
 to the router's end, passes the sign-off command's whole run (SIGNOFF PASS,
 27 checks; flow of commit a91ea8a, RTL of commit 85f19d3, recorded in
 runs/signoff.csv). The top has one complete whole run, on its first-pass
-layout (SIGNOFF FAIL: 20 checks pass; ir fails; macros, routing, drc, lvs,
+layout (flow of commit a37faaa; SIGNOFF FAIL: 20 checks pass; ir fails; macros, routing, drc, lvs,
 slack, clocks, electrical and levels are open), and `signoff/pending` lists
 every open item with its figure and cause. The top's flow has since changed
 for the causes that run showed (a clock root on each side of the lane row, no
