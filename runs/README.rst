@@ -174,3 +174,7 @@ until then.
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``).
+re_top_place_second_pass.png is the top's placement with the flow of commit
+c67a348 (the whole sensor column and the rows under the notch blocked),
+written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from
+that trial's 3_place.odb.

@@ -137,7 +137,11 @@ misses were on such nets. Three floorplans were taken to global routing:
      - u_stage2 control nets from the hub to the strip through the channel (68 fF each, 425 and 352 ps of wire)
 
 Global routing overflowed in none of them, and M7 carried under 0.4% of
-its capacity: the router takes few nets over the lanes.
+its capacity: the router takes few nets over the lanes. On the last trial's
+placed database, scripts/check_floorplan.tcl (make check) passes every line:
+outline, pins, column of 42.02 um, channels of 11.98 and 11.07 um, the
+sensor's halo, the SRAM pairs and the scan chains. Its placement is in
+runs/re_top_place_second_pass.png.
 
 Grid. The top's M8 and M9 straps were 1.6 um wide every 21.6 um; they are now
 2 um wide (pdngen's maximum on these layers) every 10.8 um, 2.5 times the
