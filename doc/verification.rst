@@ -261,6 +261,11 @@ a break, a second driver, a chain on the wrong clock, a scan flop on no
 chain, or an output that does not follow the pattern. Its self-test cuts one
 chain and holds SE low on another and requires exactly those two to fail.
 
-The top's gate-level runs stop at the lane's own RTL assertions, which fire
-from a random power-up state before the reset reaches the lane. The lane's
-gate-level runs pass. That miss is listed in signoff/pending.
+In the top's gate-level runs the lanes are simulated as their RTL from a
+random power-up state, and the lane's reset arrives some cycles after time
+zero, through the top's synchronous reset flops. The lane's commit assertions
+read history flops that hold random values until then, and they fired in the
+first pass's runs (re_lane.sv line 473). They are now armed only once the
+lane has been seen in reset (checks_armed, zero by its declaration), and the
+top's gate-level runs pass 24 of 24, the commit run among them, at 6 cycles
+for every lane. The lane's gate-level runs pass 8 of 8.
