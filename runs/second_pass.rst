@@ -161,7 +161,16 @@ Not done in this pass
   over a lane (13 in the channel, 12 elsewhere), although the lanes' abstract
   obstructs only M1 to M6 and M7 keeps 68% of its capacity. Why the global
   router takes no route over a lane is the next question, then routing those
-  nets over u_lane1 on M7.
+  nets over u_lane1 on M7. A probe on that trial's clock-tree database
+  (three test nets from the hub's edge to the strip, global_route with
+  -allow_congestion) gave one net a guide on M3 across u_lane1 at x = 217 um,
+  inside the lane's M1 to M6 obstruction, and two nets vertical guides in
+  the lanes' edge margins on M5 and M7: the abstract's obstruction stops
+  1.08 um inside the lane's west and east edges and 1 um below its north
+  edge (x 1.08 to 157.68, y 0 to 109.139 of 158.76 x 110.16), so those
+  margins are open to the top's wires on M1 to M6. Whether the lane's layout
+  leaves them empty, and how the router treats the obstruction, is not yet
+  known.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.
