@@ -162,7 +162,7 @@ Not done in this pass
   obstructs only M1 to M6 and M7 keeps 68% of its capacity. Why the global
   router takes no route over a lane is the next question, then routing those
   nets over u_lane1 on M7. A probe on that trial's clock-tree database
-  (three test nets from the hub's edge to the strip, global_route with
+  (scripts/grt_lane_probe.tcl: three test nets from the hub's edge to the strip, global_route with
   -allow_congestion) gave one net a guide on M3 across u_lane1 at x = 217 um,
   inside the lane's M1 to M6 obstruction, and two nets vertical guides in
   the lanes' edge margins on M5 and M7: the abstract's obstruction stops
