@@ -168,9 +168,10 @@ Not done in this pass
   the lanes' edge margins on M5 and M7: the abstract's obstruction stops
   1.08 um inside the lane's west and east edges and 1 um below its north
   edge (x 1.08 to 157.68, y 0 to 109.139 of 158.76 x 110.16), so those
-  margins are open to the top's wires on M1 to M6. Whether the lane's layout
-  leaves them empty, and how the router treats the obstruction, is not yet
-  known.
+  margins are open to the top's wires on M1 to M6. The routed lane leaves
+  them empty (no signal segment of its DEF and no supply shape of its
+  database lies outside the obstruction), so wires there are legal. How the
+  router came to put a guide inside the obstruction is not yet known.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.
