@@ -170,8 +170,11 @@ Not done in this pass
   edge (x 1.08 to 157.68, y 0 to 109.139 of 158.76 x 110.16), so those
   margins are open to the top's wires on M1 to M6. The routed lane leaves
   them empty (no signal segment of its DEF and no supply shape of its
-  database lies outside the obstruction), so wires there are legal. How the
-  router came to put a guide inside the obstruction is not yet known.
+  database lies outside the obstruction), so wires there are legal. In the flow's own global
+  route of that trial no guide on M1 to M6 lies inside a lane's obstruction;
+  the probe's M3 guide came with -allow_congestion, that is as overflow,
+  which suggests that the router sees no M7 capacity over the lanes. That is
+  the next thing to find.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.
