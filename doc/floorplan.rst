@@ -161,8 +161,10 @@ The rest of the column has no rows and a hard placement blockage, and so do
 the rows between the lane row's top edge and the core's edge under the notch.
 The column meets the hub only through the gap of under 2 um between
 u_lane1's top edge and the notch, so a repeater in it reaches the hub only by
-a long detour: in the first pass 68 placement buffers stood above the
-sensor, with input slews up to 2.58 ns, and with only those rows blocked the
+a long detour: after the first pass's placement 57 cells stood in the
+column above the sensor's halo and 9 in the rows under the notch
+(runs/grt_lane_probe.txt), with input slews up to 2.58 ns in the routed
+layout, and with only the column above the halo blocked the
 next worst nets ran round u_lane1 to buffers in the rows under the notch and
 beside the sensor (runs/second_pass.rst). The sensor's own nets are short.
 The hub's nets to the south strip get their repeaters in the channel between

@@ -112,9 +112,12 @@ strip (last section). The SRAMs come 50 to
 100 ps after the registers, which costs their read paths.
 
 Sensor column. In the first pass the worst setup path (-634 ps) ran through
-a placement buffer at the top of the sensor column, which reaches the hub only
-through a gap of under 2 um between u_lane1 and the notch, and the 242 slew
-misses were on such nets. Three floorplans were taken to global routing:
+a placement buffer (place4948) in the rows above the sensor column, which
+reach the hub only through a gap of under 2 um between u_lane1 and the notch;
+the largest slew miss (2.58 ns) is at that buffer's input. After the first
+pass's placement 57 cells stood in the column above the sensor's halo and 9
+in the rows under the notch (runs/grt_lane_probe.txt). Three floorplans were
+taken to global routing:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +140,9 @@ misses were on such nets. Three floorplans were taken to global routing:
      - u_stage2 control nets from the hub to the strip through the channel (68 fF each, 425 and 352 ps of wire)
 
 Global routing overflowed in none of them, and M7 carried under 0.4% of
-its capacity: the router takes few nets over the lanes. On the last trial's
+its capacity: the router takes few nets over the lanes. The stage reports,
+congestion lines, clock reports and worst paths behind these figures are in
+runs/second_pass_trials.txt. On the last trial's
 placed database, scripts/check_floorplan.tcl (make check) passes every line:
 outline, pins, column of 42.02 um, channels of 11.98 and 11.07 um, the
 sensor's halo, the SRAM pairs and the scan chains. Its placement is in
@@ -157,24 +162,20 @@ Not done in this pass
 - The hub's nets to the south strip still run through the channel between
   u_lane0 and u_lane1: the worst paths at global route are u_stage2's
   control and read nets with 350 to 760 ps of wire. In the last trial's
-  global route (5_1_grt.odb of commit c67a348's flow) not one M7 guide lies
-  over a lane (13 in the channel, 12 elsewhere), although the lanes' abstract
-  obstructs only M1 to M6 and M7 keeps 68% of its capacity. Why the global
-  router takes no route over a lane is the next question, then routing those
-  nets over u_lane1 on M7. A probe on that trial's clock-tree database
-  (scripts/grt_lane_probe.tcl: three test nets from the hub's edge to the strip, global_route with
-  -allow_congestion) gave one net a guide on M3 across u_lane1 at x = 217 um,
-  inside the lane's M1 to M6 obstruction, and two nets vertical guides in
-  the lanes' edge margins on M5 and M7: the abstract's obstruction stops
-  1.08 um inside the lane's west and east edges and 1 um below its north
-  edge (x 1.08 to 157.68, y 0 to 109.139 of 158.76 x 110.16), so those
-  margins are open to the top's wires on M1 to M6. The routed lane leaves
-  them empty (no signal segment of its DEF and no supply shape of its
-  database lies outside the obstruction), so wires there are legal. In the flow's own global
-  route of that trial no guide on M1 to M6 lies inside a lane's obstruction;
-  the probe's M3 guide came with -allow_congestion, that is as overflow,
-  which suggests that the router sees no M7 capacity over the lanes. That is
-  the next thing to find.
+  global route (5_1_grt.odb of commit c67a348's flow) no M7 guide lies over
+  a lane's obstruction: 8 lie in the lanes' edge margins outside it, 6 in the
+  channel and 11 elsewhere, although the lanes' abstract obstructs only M1 to
+  M6 and M7 keeps 68% of its capacity; and no guide on M1 to M6 lies inside
+  a lane's obstruction. The abstract's obstruction stops 1.08 um inside the
+  lane's west and east edges and about 1 um below its north edge (x 1.08 to
+  157.68, y 0 to 109.139 of 158.76 x 110.16), and the routed lane has no
+  supply or signal segment there, so the top's wires in those margins are
+  legal. In a probe with three test nets from the hub's edge to the strip,
+  routed with -allow_congestion, one net overflowed M3 across u_lane1 at
+  x = 217 um rather than take M7, and the other two ran down the lanes'
+  margins on M5 and M7. This suggests that the router sees no M7 capacity
+  over the lanes; finding why is the next step, then routing those nets over
+  u_lane1 on M7. Probe outputs: runs/grt_lane_probe.txt.
 - No ECO round ran on a routed top. A trial of flow/scripts/eco.tcl (repair
   without routing) on the first pass's top took setup from -634 to -429 ps
   with estimated wires on the new nets; the cause lies in the floorplan.

@@ -4,7 +4,8 @@
 # wires of every net whose pins changed or moved, and routes those nets again. Writes
 # 5_route.odb and 5_route.sdc, so that the flow's finish stage makes 6_final again from it; the
 # routed database before the ECO is kept as 5_route_pre_eco.odb.
-# ECO_STEPS (default "design setup hold") chooses the repairs.
+# ECO_STEPS (default "design setup hold") chooses the repairs; ECO_DRY=1 stops after the repairs
+# and their report, and writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set results $::env(RESULTS_DIR)
@@ -16,7 +17,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
-file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
 
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "design setup hold"}]
 set block [ord::get_db_block]
@@ -71,6 +71,7 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   exit
 }
 
+file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
 set after [snapshot $block]
 set touched 0
 foreach net [$block getNets] {

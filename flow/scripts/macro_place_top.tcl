@@ -100,8 +100,8 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # The sensor column meets the hub only through the gap of under 2 um between u_lane1's top edge and
-# the notch, so a repeater placed there reaches the hub by a long detour (first pass: 68
-# placement buffers above the sensor, input slews up to 2.58 ns; with those rows blocked, the
+# the notch, so a repeater placed there reaches the hub by a long detour (first pass: 57 cells
+# above the sensor's halo and 9 under the notch, input slews up to 2.58 ns; with those rows blocked, the
 # next worst net ran from the hub round u_lane1 to a buffer beside the sensor). No cell goes into
 # the column: the sensor's own nets are short, and the repeaters of the hub's nets to the south
 # strip stand in the channel between u_lane0 and u_lane1 or in the strip, their wires crossing

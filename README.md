@@ -95,7 +95,7 @@ input, and the case is named with it.
 | `constraints/` | SDC by level and mode (func, shift) |
 | `flow/` | ORFS configurations and hook scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; a global-route probe across the lanes |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; probes of the global route across the lanes, of the lane abstract's margins and of the cells in the sensor column |
 | `doc/` | plan, interface, function, floorplan, partition budgets, review, verification |
 | `runs/` | run table, run records, layout pictures |
 
