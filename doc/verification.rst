@@ -206,7 +206,8 @@ every 8x8 alternative.
 
 By our reading of the RTL, every remaining survivor changes no output under
 any input sequence, so no test can catch it. None of this is proved: the
-tool's proof gives up on a design of this size, so the reasons below are
+tool's proof mostly gives up on a design of this size (it settled one lane
+mutant in one run and not in the next), so the reasons below are
 arguments, not proofs. The margin on the main draw is zero, and an RTL edit
 that moves the draw onto another such mutant fails the check.
 
@@ -259,10 +260,23 @@ that must be dropped; runs pslice, bslice and rare now mix wrong tags,
 unfit outcomes and a repeated decision into the stream and check
 FIN_DROPS (13 expected in pslice, the mutant counts 9). Both tests were
 seen to fail with the mutant planted by hand (tests/cases/mutants) and to
-pass without it (runs/mutant_tests_fourth_pass.txt). The
-lane's sign-off run has not been repeated with them.
+pass without it (runs/mutant_tests_fourth_pass.txt).
 
-The other three change no output, by the same kind of argument as above.
+The lane's whole run with the new bench (commit 6b86c3d plus the fifth
+pass's flow changes, runs/signoff_re_lane_fifth_pass.txt) caught 27 of 30
+and 19 of 20, and lists one survivor that the earlier runs did not: case
+item ``6'd2`` of ``walk_next`` never matching in the sequencer's walk
+position. The tool names it after ``u_nbr.lst`` because the neighbour store
+reads that register as ``s0_walk``. It is not a lost test. The partial run
+with the bench of commit ed1e6db drew the same mutant, number 15, and its
+model checker proved it equivalent. In the whole run, and again in a run of
+the mutant check alone, the model checker ended without a verdict, so the
+mutant was counted as a survivor. Planted by hand
+(tests/cases/mutants/walk_part2_match_stuck0.diff), it passes all four lane
+runs with the bench of this commit and with the bench before ed1e6db
+(runs/mutant_tests_fifth_pass.txt).
+
+The other four change no output, by the same kind of argument as above.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +297,17 @@ The other three change no output, by the same kind of argument as above.
        the line read, while the lane still waits for that read. Nothing
        reads ``avail_b`` until the walk starts two cycles later, and the
        header and line outputs do not change during the walk and commit.
+   * - case item ``6'd2`` of ``walk_next`` never matching, in the
+       sequencer's walk position (``front_next``)
+     - Each field of the next position gets its own case select, and the
+       mutant reaches only the select of ``k``. When the walk leaves the
+       second 16x8 partition, the mutant loads 0 into ``k`` where the
+       position would keep its ``k``. Outside the 8x8 shape that ``k`` is
+       always 0. ``front_next`` is cleared at reset and at every MB start,
+       and only ``walk_next`` changes it. Before the 8x8 shape
+       ``walk_next`` keeps ``k`` or clears it, and once the walk enters the
+       8x8 shape it stays there until the next MB start. The mutant
+       therefore writes 0 over 0.
 
 Checks on the netlists and layouts
 ----------------------------------
