@@ -359,19 +359,20 @@ the L. Below them the grid runs as follows.
    * - M7
      - straps 0.544 um wide every 10.8 um, over the lanes' M6 supply pins
    * - M8, M9
-     - straps 2 um wide every 10.8 um, supply only
+     - pairs of straps 2 um wide every 7.2 um, supply only
    * - sensor
      - straps of its own on M7 (0.544 um every 4.8 um) over its M6 supply
        pins, tied to M8 and M9 over the sensor column
 
 The IR-drop analysis feeds the grid at assumed bumps on M9. They are generated
 from the M9 straps by ``scripts/power_sources.tcl`` into
-``signoff/re_top_power.toml``. VDD bumps stand on a 40 um grid at (20 + 40i,
-20 + 40j) and VSS bumps at (40 + 40i, 40 + 40j), each moved to the nearest
-strap of its rail, which gives 63 bumps per rail over the L. One more bump per
-rail stands over the sensor, at y = 88.92 on the VDD strap at x = 354.28 and
+``signoff/re_top_power.toml``. The bumps stand in rows 40 um apart, centred
+on the die's height (y = 12.57 + 40j), with VDD at x = 20 + 40i and VSS at
+x = 40 + 40i along each row, each moved to the nearest strap of its rail,
+which gives 76 bumps per rail over the L. One more bump per
+rail stands over the sensor, at y = 88.92 on the VDD strap at x = 347.08 and
 the VSS strap at x = 350.68. A bump is taken as a 16 um pad, so it feeds its
-strap at five points 4 um apart, 320 feed points per rail. The chip's bumps
+strap at five points 4 um apart, 385 feed points per rail. The chip's bumps
 or upper grid must reach the straps at least at these points, or the drop
 figures below do not hold.
 

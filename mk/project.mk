@@ -55,7 +55,7 @@ ci-early:
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
 
 # Own checks on the final netlists and layouts
-.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report sensor-ir signoff signoff-lane signoff-top \
+.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report clock-nets sensor-ir signoff signoff-lane signoff-top \
         top-abstract top-abstract-selftest \
         own-checks
 
@@ -124,6 +124,14 @@ clock-report:
 	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
+
+# Slowest clock nets of the top at the slow corner, from its routed database or an earlier stage
+# (make clock-nets CLOCK_STAGE=4_cts)
+CLOCK_STAGE ?= 6_final
+clock-nets:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/scripts/clock_nets.tcl CLOCK_ODB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb \
+	  CLOCK_SDC=$(ROOT)/constraints/re_top_func.sdc CLOCK_NETS_SHOWN=12 \
+	  CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP_RESULTS)/6_final.spef) RUN_LOG_NAME_STEM=clock_nets_$(CLOCK_STAGE)
 
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
 sensor-ir:

@@ -76,6 +76,13 @@ export ECO_CLOCK_SLEW_PS = 82
 export CTS_MAX_BUFFER_PERCENT = 50
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf clusters of at most 12 registers within 25 um: with the tree builder's own choice (up to 30
+# within 50 um) the routed leaf nets ran 85 to 110 um and their clock pins saw up to 164 ps at TT.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
+# Tree nets over 70 ps at the slow corner are split (clock_trunk_top.tcl); sign-off's limit is
+# 60 ps at typical, about 82 at slow.
+export CLOCK_SPLIT_SLEW_PS = 70
 # clk gets a trunk of placed buffers from its pin to a tap per sink group (hub, arm channel, three
 # south-strip segments, clock gates apart) and to each lane's pin, found from the lane row; the
 # tree builder works only below the taps, and the groups are balanced after it
@@ -83,8 +90,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_trunk_top.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_trunk_top.tcl
 export CLOCK_TRUNK = clk
-# Trunk repeaters every 100 um, groups balanced to within 10 ps in at most 8 rounds
-export CLOCK_TRUNK_SPAN = 100
+# Trunk repeaters every 60 um (at 100 um the root's net read 126 ps at the slow corner), groups balanced to within 10 ps in at most 8 rounds
+export CLOCK_TRUNK_SPAN = 60
 export CLOCK_TRUNK_TOLERANCE = 10
 export CLOCK_TRUNK_ROUNDS = 8
 

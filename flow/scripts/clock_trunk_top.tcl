@@ -155,6 +155,30 @@ if {![info exists ::trunk_taps]} {
   # Macro clock pins held back (SRAMs and lanes)
   source [file join [file dirname [info script]] cts_pre.tcl]
 
+  # Clock gates stand at the centre of the registers they clock. The placer put them beside their
+  # enable logic, up to 86 um from the root buffer that the tree builder puts among the registers,
+  # and an ICGx1 driving that wire gave 105 to 268 ps at its output at the slow corner.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [trunk_sinks_below $gated]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [trunk_centroid $loads] x y
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+    utl::info FLW 962 [format "%s: %d loads, moved %.1f um to their centre." [$inst getName] [llength $loads] \
+      [trunk_um [expr {abs($x - $x0) + abs($y - $y0)}]]]
+  }
+  detailed_placement
+
   # Lane row and short arm
   set lanes {}
   foreach entry $::held_clock_pins {
@@ -301,7 +325,12 @@ if {![info exists ::trunk_taps]} {
     }
   }
   # The names go over as one plain string: a Tcl list would brace the escaped names of the gated nets.
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets " "]]
+  # The tree builder moves a buffer that lands on a macro to the macro's edge, and piled them in
+  # the top row of the hub's SRAM channels; without that, the detailed placer finds each a row
+  # beside the macro.
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -clk_nets [join $clock_nets " "]]
 
   detailed_placement
   utl::info FLW 955 "Clock trunk of $trunk_clock: [llength $::trunk_nets] buffers, [dict size $::trunk_taps] taps, [llength $lanes] lane taps."
@@ -309,7 +338,138 @@ if {![info exists ::trunk_taps]} {
 }
 
 # After the tree
+# A buffer that drives only clock sinks stands at their centre. The tree builder leaves some at
+# the branch point of their level, up to 105 um from the registers they clock.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || ![llength $loads]} {
+    continue
+  }
+  lassign [trunk_centroid $loads] x y
+  lassign [[$inst findITerm Y] getAvgXY] found bx by
+  if {abs($x - $bx) + abs($y - $by) > [trunk_dbu 10]} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+    incr moved
+  }
+}
+detailed_placement
+utl::info FLW 963 "$moved leaf buffers of the tree moved to the centre of their sinks."
+
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A gate that clocks a macro directly, the sensor behind its cell-free column, drives it through a
+# buffer of its own: the ICGx1 alone gave 175 ps over the column's 58 um.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set blocks [lmap iterm [$gated getITerms] {expr {[[$iterm getInst] isBlock] ? $iterm : [continue]}}]
+  if {![llength $blocks]} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer_master] "[$gated getName]_drive_buffer"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "[$gated getName]_drive"]
+  $output setSigType CLOCK
+  foreach iterm $blocks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $output
+  utl::info FLW 964 "[$inst getName] drives [llength $blocks] macro clock pins through [$buffer getName]."
+}
+
+# A tree net whose slowest load sees more than CLOCK_SPLIT_SLEW_PS at the slow corner is split in
+# two along its longer side, the driver cloned, and each half's driver put at its centre. The
+# bottom level of the tree builder's H-tree spreads up to 14 leaf buffers over 100 um (133 ps).
+proc trunk_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+set split_limit $::env(CLOCK_SPLIT_SLEW_PS)
+for {set round 1} {$round <= 3} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_trunk* [$net getName]] || [string match *_clk_tap* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2 || [trunk_load_slew $net] <= $split_limit} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+
+    set original [$driver getInst]
+    set clone [odb::dbInst_create $block [$original getMaster] "[$original getName]_split$round"]
+    [$clone findITerm A] connect [[$original findITerm A] getNet]
+    set output [odb::dbNet_create $block "[$net getName]_split$round"]
+    $output setSigType CLOCK
+    [$clone findITerm Y] connect $output
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach inst [list $original $clone] group [list $first $second] {
+      lassign [trunk_centroid $group] x y
+      set box [$inst getBBox]
+      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    incr splits
+  }
+  utl::info FLW 965 "Split round $round: $splits tree nets over $split_limit ps split in two."
+  if {!$splits} {
+    break
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # A clock net behind a clock gate
@@ -384,7 +544,9 @@ proc trunk_pad {name loads} {
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
   lassign [trunk_centroid $loads] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_pad_master] "${name}_buffer"]
+  # The first pad of a group drives the group's roots, which splitting may have spread apart.
+  set master [expr {[llength $loads] > 1 ? "BUFx12f_ASAP7_75t_L" : $::trunk_pad_master}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_buffer"]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net

@@ -14,12 +14,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# M8 and M9 carry the lanes' current from the bumps (the drop at the top's share of 2% was 2.87%
-# at u_lane2 with straps of 1.6 um every 21.6 um, once each lane counted with its own run's
-# 31 mW). pdngen allows 2 um at most on these layers, so the straps are 2 um wide at half the
-# pitch: 2.5 times the conductance.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+# M8 and M9 carry the lanes' current from the bumps. pdngen allows 2 um at most on these layers,
+# so the pairs of 2 um straps stand as close as their spacing allows. At 10.8 um the hub's north
+# edge, 35 um from the last row of bumps, dropped 3.04%.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
