@@ -170,7 +170,9 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        route (runs/third_pass.rst, runs/boundary_segments_top_grt.txt); bench
        17 of 17; fourth pass: setup +1.9 ps at global route and -10.7 ps on
        4 input-port endpoints routed (runs/fourth_pass.rst,
-       runs/signoff_re_top_fourth_pass_partial.txt)
+       runs/signoff_re_top_fourth_pass_partial.txt); fifth pass, built on
+       the lane's final views: setup +7.7 ps at global route, met at every
+       corner routed (runs/fifth_pass.rst, runs/signoff_re_top_fifth_pass.txt)
    * - L2
      - Top clock tree: clk spread 304 ps at the tree stage, staging SRAMs 50
        to 100 ps after the registers, port registers up to 101 ps from the
@@ -184,8 +186,13 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        (runs/clock_top_trunk_cts.txt); fourth pass, routed: registers of clk
        526.9 to 688.3 ps at SS, sign-off's clocks check fails on port skew
        (79 ps at FF) and on clock pin slew below the intake's ICGx1 gates
-       (164.7 ps at TT), still open (runs/own_checks_top_fourth_pass.txt,
-       runs/signoff_re_top_fourth_pass_partial.txt)
+       (164.7 ps at TT) (runs/own_checks_top_fourth_pass.txt,
+       runs/signoff_re_top_fourth_pass_partial.txt); fifth pass: gates at
+       their registers, small leaf clusters, no obstruction-aware moves, leaf
+       buffers at their sinks and long tree nets split
+       (runs/clock_nets_fifth_pass.txt), port skew 30 ps at SS and one
+       clock pin of 7,726 over the slew limit (68.9 ps at TT), still open
+       (runs/signoff_re_top_fifth_pass.txt)
    * - L3
      - Scan order and hold: chains stitched by location cross clock
        branches at every hop, so the lane took 3,532 hold buffers and the
@@ -209,7 +216,8 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
      - make flat-timing on the fourth-pass layouts: hold inside each lane
        +30.4 ps at SS and +9.3 ps at FF, as alone; the boundary misses hold
        by 37.1 ps at SS because the top was built on the lane's tree-stage
-       views, still open (runs/flat_timing_fourth_pass.txt)
+       views (runs/flat_timing_fourth_pass.txt); fifth pass, top built on
+       the lane's final views: runs/flat_timing_fifth_pass.txt
    * - L5
      - Electrical: repair after global routing was skipped at the top, which
        left 242 slew pins and 10 capacitance misses, and the ECO stage had
@@ -222,14 +230,20 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        slew miss before or after its ECO stage, which rerouted 52 nets
        (hold +4.4 to +9.2 ps) and passed sign-off's electrical check
        (runs/fourth_pass.rst, runs/signoff_re_lane_fourth_pass.txt); the top's
-       ECO stage is in runs/fourth_pass.rst
+       ECO stage repaired hold and slew on estimates but its reroute did not
+       converge (DRT-1231, then 1,338 spacing markers), so the top is judged
+       before it with 18 slew pins and hold -1.9 ps at FF, still open
+       (runs/eco_top_fifth_pass.txt, runs/signoff_re_top_fifth_pass.txt)
    * - L6
      - IR: the M8/M9 grid of 2 um straps every 10.8 um was never measured.
      - moderate
-     - None yet: the measurement needs a routed top.
+     - The hot spot was a pile of clock buffers in an SRAM channel's top
+       row (the L2 fix removes it); M8/M9 straps every 7.2 um; bump rows
+       centred on the die.
      - sign-off ir on the fourth-pass top: 3.04% (VDD) and 2.47% (VSS)
-       against 2%, worst at the hub's north edge, still open
-       (runs/signoff_re_top_fourth_pass_partial.txt)
+       (runs/signoff_re_top_fourth_pass_partial.txt, runs/ir_trial_fifth_pass.txt);
+       fifth pass: 1.03% (VDD) and 0.99% (VSS), pass
+       (runs/signoff_re_top_fifth_pass.txt)
    * - L7
      - One lane line SRAM clocked 138 ps before the earliest register, the
        six spread over 181 ps.

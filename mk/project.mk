@@ -77,11 +77,15 @@ signoff-lane:
 	$(MAKE) lane-views
 	$(SIGNOFF) run signoff/re_lane.toml -j 8
 
+# An ECO stage that cannot route leaves the finished level as it was; sign-off then judges that,
+# and the target still fails.
 signoff-top:
 	$(MAKE) top-abstract
 	$(MAKE) top-gds
-	$(MAKE) top-eco-stage
-	$(SIGNOFF) run signoff/re_top.toml -j 8
+	status=0; \
+	$(MAKE) top-eco-stage || status=1; \
+	$(SIGNOFF) run signoff/re_top.toml -j 8 || status=1; \
+	exit $$status
 
 signoff:
 	status=0; \

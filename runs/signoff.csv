@@ -13,16 +13,16 @@ re_lane,synth_cells,58544
 re_lane,timed_endpoints,32776
 re_lane,wire_length_um,346971
 re_top,bench_cycles_per_mb,375
-re_top,cell_area_um2,5282.49
+re_top,cell_area_um2,5179.94
 re_top,core_area_um2,138885
 re_top,die_area_um2,140598
-re_top,excepted_endpoints,1040
+re_top,excepted_endpoints,848
 re_top,exceptions,16
-re_top,hold_slack_ns,-0.256965
+re_top,hold_slack_ns,-0.001908
 re_top,max_delays_ns,54.444
 re_top,period_ns,1.111
-re_top,power_mw,164.881
-re_top,setup_slack_ns,-0.633769
-re_top,synth_cells,21880
-re_top,timed_endpoints,31895
-re_top,wire_length_um,407266
+re_top,power_mw,165.818
+re_top,setup_slack_ns,0.01939
+re_top,synth_cells,22425
+re_top,timed_endpoints,33161
+re_top,wire_length_um,379072

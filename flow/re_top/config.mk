@@ -71,6 +71,9 @@ export SLEW_MARGIN = 20
 # ECO stage: a clock pin over 82 ps at the slow corner (about 56 ps at typical, where sign-off's
 # limit is 60) gets a faster driver (flow/scripts/eco.tcl).
 export ECO_CLOCK_SLEW_PS = 82
+# A routed clock net over 55 ps at a sink at the slow corner is split in two (flow/scripts/eco.tcl):
+# a long net's slew comes from its wire and reads almost the same at typical.
+export ECO_CLOCK_SPLIT_PS = 55
 # The gated branches of the top's tree spread over about 250 ps, and hold repair needs more buffers
 # than the default share.
 export CTS_MAX_BUFFER_PERCENT = 50

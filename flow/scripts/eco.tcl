@@ -143,6 +143,76 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A clock net that drives sinks and reads over ECO_CLOCK_SPLIT_PS at a sink at the slow corner is
+# split along its longer side: the driver is cloned, and each half's driver stands at its centre.
+# On a long net the wire sets the slew, so the typical corner reads almost as much as the slow one
+# (u_tsens_if.enable_q: 72.2 ps at SS in the flow's extraction, 68.9 ps at TT in sign-off's).
+proc eco_centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+set ::eco_moved {}
+set split 0
+if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+      }
+    }
+    if {[llength $loads] < 2 || $worst <= $::env(ECO_CLOCK_SPLIT_PS)} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set original [$driver getInst]
+    set clone [odb::dbInst_create $block [$original getMaster] "[$original getName]_eco_split"]
+    [$clone findITerm A] connect [[$original findITerm A] getNet]
+    set output [odb::dbNet_create $block "[$net getName]_eco_split"]
+    $output setSigType CLOCK
+    [$clone findITerm Y] connect $output
+    foreach iterm [lrange $sorted $half end] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach inst [list $original $clone] group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      lassign [eco_centroid $group] x y
+      set box [$inst getBBox]
+      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    lappend ::eco_moved [$original getName]
+    incr split
+    utl::info FLW 973 [format "ECO: clock net %s reaches %.1f ps at a sink: split, %d and %d loads." \
+      [$net getName] $worst $half [expr {[llength $sorted] - $half}]]
+  }
+  utl::info FLW 974 "ECO: $split clock nets split."
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -162,7 +232,7 @@ if {"hold" in $steps} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && $name ni $::eco_moved
       && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -217,6 +287,7 @@ if {$touched == 0} {
 
 global_route -end_incremental
 global_connect
+file delete -force $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 if {[info exists ::env(dbProcessNode)] && $::env(dbProcessNode) ne ""} {
   lappend route_args -db_process_node $::env(dbProcessNode)
@@ -252,6 +323,18 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   utl::warn FLW 966 "ECO: DRT-1231 on [dict size $nets] nets ([join [dict keys $nets] {, }]); their wires go and the router runs again."
+}
+# A route that ends with violations is not written: the routed database before the ECO stands.
+# (The top's ECO ended once with 1,338 spacing markers after 64 iterations.)
+set markers 0
+set report_file $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+if {[file readable $report_file]} {
+  set source [open $report_file]
+  set markers [regexp -all {violation type:} [read $source]]
+  close $source
+}
+if {$markers > 0} {
+  utl::error FLW 975 "ECO: the router left $markers violations ($report_file); nothing written."
 }
 if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
   filler_placement $::env(FILL_CELLS)
