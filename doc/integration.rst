@@ -217,20 +217,19 @@ Clocks
 The three clocks are asynchronous to each other in both modes. Every crossing
 between them is a two-flop synchroniser, a four-phase handshake built from
 them, or the λ table, which is written only while the intake is stopped.
-``clk`` has one tree with two root buffers, one for the sinks north of the
-lane row (the hub and the channel under u_lane3) and one for the south strip,
-so that no branch crosses a lane. Each lane's clock pin is driven by its own
-buffer just outside the pin, tapped where the clock arrives early by the
-lane's own insertion delay. The sensor's clock gate is closed while
-``scan_en`` is high.
+``clk`` runs from its pin on a trunk of placed buffers, one branch north of
+the lane row and one south of it, to a tap for each group of sinks (the
+hub, the channel under u_lane3, three segments of the south strip, with the
+clock gates on taps of their own) and to a buffer just outside each lane's
+clock pin. The tree builder works only below the taps, and the groups are
+balanced after it. A lane's pin is tapped where the clock arrives early by
+the lane's own insertion delay. The sensor's clock gate is closed while
+``scan_en`` is high, and it drives the sensor through a buffer of its own.
 
 Clock latency is the insertion delay from the port to the sinks at the slow
 (SS) and fast (FF) corners, with extracted parasitics, the late rising edge
-and 5% derates, as ``make clock-report`` prints it (min to max, ps). The top
-has not been routed with its present flow, so it has no final figure yet.
-Those entries must be filled from ``make clock-report`` on the final routed
-top. The first pass's figures are in the record of the first full pass to
-GDS (Clock trees) and do not apply to the present clock tree. Because the
+and 5% derates, as ``make clock-report`` prints it (min to max, ps) on the
+fifth pass's routed top (runs/own_checks_fifth_pass.txt). Because the
 interface budgets are measured at the block's registers, the chip must clock
 the search's and the mode decision's flops on these interfaces in step with
 the block's ``clk`` latency.
@@ -245,29 +244,19 @@ the block's ``clk`` latency.
      - Run
    * - re_top ``clk``
      - registers, staging SRAMs, lane clock pins
-     - to be filled from ``make clock-report``
-     - to be filled from ``make clock-report``
-     - final routed top (not yet run)
+     - registers 525 to 637, SRAMs 578 to 593, lane pins 314 to 361
+     - registers 328 to 400, SRAMs 364 to 376, lane pins 207 to 248
+     - top whole run, fifth pass
    * - re_top ``hclk``
      - registers
-     - to be filled from ``make clock-report``
-     - to be filled from ``make clock-report``
-     - final routed top (not yet run)
+     - 274 to 315
+     - 165 to 188
+     - top whole run, fifth pass
    * - re_top ``sens_clk``
      - registers, sensor
-     - to be filled from ``make clock-report``
-     - to be filled from ``make clock-report``
-     - final routed top (not yet run)
-   * - re_lane ``clk``
-     - registers (4,742 gated, 3,149 plain)
-     - 314.9 to 370.8
-     - 181.3 to 230.9
-     - ``make clock-report`` on the routed lane, flow of commit a91ea8a
-   * - re_lane ``clk``
-     - line SRAMs (6)
-     - 196.8 to 377.5
-     - 122.1 to 235.0
-     - as above
+     - 297 to 361
+     - 186 to 231
+     - top whole run, fifth pass
 
 Resets
 ------
@@ -393,25 +382,25 @@ point and straps serve (about 0.8% for the mesh and 0.2% for the straps).
      - 1%
      - 0.37% (2.62 mV), pass
      - ``signoff run signoff/re_lane.toml`` on the routed lane, flow of
-       commit a91ea8a
+       commit 85b22e6 (runs/signoff_re_lane_fifth_pass.txt)
    * - re_top
      - 2%
-     - 2.87% (VDD) and 2.99% (VSS) at u_lane2, fail, with the first pass's
-       M8 and M9 straps (1.6 um every 21.6 um). The present grid has not been
-       measured
-     - ``signoff run signoff/re_top.toml`` on the first pass's layout, flow
-       of commit a37faaa
+     - 1.58% (VDD) and 1.66% (VSS) at u_lane2, pass, with M8 and M9 straps
+       of 2 um every 7.2 um (fourth pass: 3.04% with straps every 10.8 um
+       and a pile of clock buffers at the hub's north edge)
+     - ``signoff run signoff/re_top.toml`` on the fifth pass's routed top,
+       flow of commit 5ecad1d (runs/signoff_re_top_fifth_pass.txt)
    * - subsystem
      - 3%
-     - open until the top is measured
-     -
+     - at most 1.66% + 0.37% = 2.03% at a lane's cells, pass
+     - the two runs above
    * - sensor supply pins
      - 1%
-     - 0.088% (VDD) and 0.102% (VSS), with the first pass's grid
-     - ``make sensor-ir`` on the same top run
+     - 0.038% (VDD) and 0.052% (VSS)
+     - ``make sensor-ir`` on the same top run (runs/own_checks_fifth_pass.txt)
 
 The analysis counts each lane at its own sign-off run's workload power
-(30.95 mW), and the macros at the specification's analysis figures: 1.1 mW
+(30.77 mW), and the macros at the specification's analysis figures: 1.1 mW
 per 256x64 SRAM, 0.7 mW per 128x64 SRAM and 0.2 mW for the sensor.
 
 Routing layers

@@ -84,6 +84,41 @@ u_lane2, the farthest lane, after 403 ps. The lanes' own part of an output
 path is 185 to 252 ps of their 376 ps. The 700 ps split therefore holds at
 the real distances, with at least 231 ps to spare on the top's side.
 
+On the routed top of the fifth pass, with extracted wires and the tree built
+(runs/boundary_segments_fifth_pass.txt), the top's share of a boundary path
+is at most 452 ps, on stg_rd_en from u_lane2 to the hub, and the lanes use
+116 to 173 ps of their 376 ps on their outputs. Every boundary path has at
+least 473 ps of slack at SS.
+
+.. list-table:: Final use of each side, slow corner, routed top
+   :header-rows: 1
+
+   * - Lane
+     - Worst input (top's share)
+     - Worst output (top's share, lane's share)
+   * - u_lane0
+     - stg_rd_data, 320 ps
+     - stg_rd_en, 291 ps and 173 ps
+   * - u_lane1
+     - rst_n, 371 ps
+     - lmb_done, 272 ps and 116 ps
+   * - u_lane2
+     - rst_n, 410 ps
+     - stg_rd_en, 453 ps and 150 ps
+   * - u_lane3
+     - ldec_credit, 338 ps
+     - ldec_valid, 273 ps and 131 ps
+
+Flat timing of the same layouts (runs/flat_timing_fifth_pass.txt) agrees on
+the functional boundary. Its boundary hold is +21.4 ps at SS and +0.2 ps at
+FF, against -37.1 and -27.9 ps when the top was built on the lane's
+tree-stage views, and hold inside each lane copy reads as alone. It misses
+setup at SS on 3 boundary endpoints, the worst by 80 ps from scan_in[8]
+through u_lane2's scan_in and two of the lane's hold buffers to a scan
+flop's SI. That path carries data only in shift mode, where it meets timing
+by 4.6 ns. The top's own run, which times the lane through its views, does
+not report it, and we have not traced the difference.
+
 Clock
 -----
 
@@ -93,3 +128,50 @@ session from the lane database, without the ports' driving cell, and with
 scan_en left free so that they keep the scan arcs for the top's shift mode.
 Until the lane is routed they come from the placed lane, so every top figure
 that uses them is an estimate.
+
+On the routed top the lane pins see the clock as follows (make lane-pin-clock,
+runs/lane_pin_clock_fifth_pass.txt). The arrival is at the tap buffer's
+output, 3 um from the pin, and the transition at the pin itself. The middle
+of the lane's own insertion in its slow view is 255.7 ps, so the lanes'
+registers sit at about 570 to 615 ps at SS, with the top's own registers at
+525 to 637 ps.
+
+.. list-table:: Clock at the lane pins
+   :header-rows: 1
+
+   * - Lane
+     - Arrival SS (ps)
+     - Transition SS (ps)
+     - Arrival FF (ps)
+     - Transition FF (ps)
+   * - u_lane0
+     - 342.6
+     - 18.5
+     - 224.4
+     - 12.5
+   * - u_lane1
+     - 359.1
+     - 18.2
+     - 230.7
+     - 12.1
+   * - u_lane2
+     - 354.6
+     - 18.7
+     - 246.0
+     - 12.8
+   * - u_lane3
+     - 311.7
+     - 18.3
+     - 204.9
+     - 12.2
+
+Power and IR
+------------
+
+Each lane draws 30.77 mW on the sign-off workload (its own whole run). The
+top's run counts 165.8 mW in all, of which 152.8 mW are in its macros (the
+four lanes, the eight staging SRAMs and the sensor, as that run counts them)
+and 13.1 mW in its own cells, 5.9 mW of it in the clock network
+(runs/signoff_re_top_fifth_pass.txt). Static drop is 0.37% inside the lane (of its 1%)
+and 1.66% in the top's grid at u_lane2 (of its 2%), so a lane's cells see at
+most 2.03% of the 3% allowed.

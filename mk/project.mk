@@ -55,7 +55,7 @@ ci-early:
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
 
 # Own checks on the final netlists and layouts
-.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report clock-nets sensor-ir signoff signoff-lane signoff-top \
+.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report clock-nets lane-pin-clock sensor-ir signoff signoff-lane signoff-top \
         top-abstract top-abstract-selftest \
         own-checks
 
@@ -136,6 +136,14 @@ clock-nets:
 	$(TOP) run RUN_SCRIPT=$(ROOT)/scripts/clock_nets.tcl CLOCK_ODB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb \
 	  CLOCK_SDC=$(ROOT)/constraints/re_top_func.sdc CLOCK_NETS_SHOWN=12 \
 	  CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP_RESULTS)/6_final.spef) RUN_LOG_NAME_STEM=clock_nets_$(CLOCK_STAGE)
+
+# Clock arrival and transition at each lane's clock pin of the routed top, one corner a session
+lane-pin-clock:
+	for corner in slow fast; do \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/lane_pin_clock.tcl CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    RUN_LOG_NAME_STEM=lane_pin_clock_$$corner || exit 1; \
+	done
 
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
 sensor-ir:

@@ -322,12 +322,42 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, 9 in sign-off's check
      - 5,240
      - fourth_pass.rst, signoff_re_top_fourth_pass_partial.txt
+   * - top, flow of commit 5ecad1d on the lane's final views
+     - re_top
+     - global route, repaired
+     - +7.7
+     - 0
+     - +8.0
+     - 0
+     -
+     -
+     - fifth_pass.rst
+   * - the same top, routed and finished (whole sign-off run, before its ECO stage)
+     - re_top
+     - routed, SIGNOFF OPEN
+     - +19.4
+     - 0
+     - -1.9 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 5,180
+     - fifth_pass.rst, signoff_re_top_fifth_pass.txt
+   * - the same top, ECO stage (two attempts)
+     - re_top
+     - reroute not converged, set aside
+     - +31.5
+     - 0
+     - +8.0 (estimated)
+     -
+     - 1,338 markers after 64 iterations
+     -
+     - eco_top_fifth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``).
 re_lane_final.png is the signed-off lane of the fourth pass and
-re_top_final.png the fourth pass's routed top (flow of commit c32a9b9), and
+re_top_final.png the fifth pass's routed top (flow of commit 5ecad1d), and
 re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit
 c67a348 (the whole sensor column and the rows under the notch blocked),
 written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from

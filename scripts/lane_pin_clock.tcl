@@ -1,0 +1,22 @@
+# Clock arrival and transition at each lane's clock pin of the routed top, one corner a session.
+# Runs in the flow's environment (make run) with CLOCK_ODB, CLOCK_SPEF and CLOCK_CORNER (slow or fast).
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set corner $::env(CLOCK_CORNER)
+foreach library $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $library
+}
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/re_top_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(CLOCK_SPEF)
+# A block's pin has no arrival of its own in OpenSTA, so the arrival is read at the tap buffer's
+# output, 3 um away; the transition is the pin's.
+puts [format "%-8s %-6s %12s %12s  %s" lane corner "arrival ps" "slew ps" driver]
+foreach object [get_pins u_lane*/clk] {
+  set pin [get_full_name $object]
+  set iterm [[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput]
+  set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  puts [format "%-8s %-6s %12.1f %12.1f  %s" [lindex [split $pin /] 0] [dict get {slow SS fast FF} $corner] \
+    [get_property $driver arrival_max_rise] [get_property $object slew_max] [get_full_name $driver]]
+}

@@ -10,54 +10,53 @@ the lane commits its states and neighbour data. The design is four hardened
 lane partitions (`re_lane`) and a top (`re_top`) with 32 SRAMs and a thermal
 sensor macro, in ASAP7 at 900 MHz.
 
-![re_top after routing, fourth pass](runs/re_top_final.png)
+![re_top after routing, fifth pass](runs/re_top_final.png)
 
-**Status: the lane is signed off; the top is not.** Both levels were rebuilt
-from an empty build folder with the flow of commit 85b22e6 (runs/fourth_pass.rst).
-The lane's whole sign-off run says SIGNOFF PASS with 28 checks
-(runs/signoff_re_lane_fourth_pass.txt). The top was placed, given its clock
-trunk and globally routed on the lane's tree-stage views (no overflow,
-+1.9 ps of setup at SS, hold met), then routed to the router's end with no
-violation and finished with the lane's shipped abstract (flow of commit
-c32a9b9 from detailed routing on). A partial sign-off run on it before its ECO stage
-(runs/signoff_re_top_fourth_pass_partial.txt) passes macros, LVS, levels,
-grid, power, equivalence and the constraint checks, and fails slack (hold
--43.6 ps), electrical (20 slew pins), clocks (clock pin slew 164.7 ps at TT
-below the intake's clock gates, port skew 79 ps), IR (3.04%) and routing (9
-markers at u_lane0's edge). The deck, run alone on it, finds nothing
-(runs/signoff_re_top_fourth_pass_drc.txt); a whole run has not run on this
-layout. `signoff/pending` lists every open item with its figure and
-cause. `runs/third_pass.rst`, `runs/second_pass.rst` and
-`runs/first_full_pass.rst` record the earlier passes, and `runs/README.rst`
-has the run table. The figures below name their runs.
+**Status: the lane is signed off; the top is not.** The lane's whole
+sign-off run says SIGNOFF PASS with 28 checks, and its release run with the
+release bars SIGNOFF PASS with 29 (layout of the fourth pass, flow of commit
+85b22e6; runs/signoff_re_lane_fifth_pass.txt, runs/signoff_re_lane_release.txt).
+The top was rebuilt on the lane's final views with the flow of commit
+5ecad1d (runs/fifth_pass.rst). Its whole sign-off run says SIGNOFF OPEN:
+26 checks pass, among them DRC, routing, LVS, IR, the gate-level bench,
+equivalence and mutants, and three stay open on small margins (hold -1.9 ps
+at FF on 4 endpoints, 18 slew pins on long hub-to-strip nets, one clock pin
+at 68.9 ps against 60 ps at TT) (runs/signoff_re_top_fifth_pass.txt). The
+ECO stage that repairs them did not finish: its incremental reroute stopped
+on DRT-1231 and then held 1,338 spacing markers, so the signed figures are
+those of the routed top before it (runs/eco_top_fifth_pass.txt).
+`signoff/pending` lists every open item with its figure and cause.
+`runs/fourth_pass.rst` and the earlier records tell the history, and
+`runs/README.rst` has the run table. The figures below name their runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +25.8 ps (pass); top -10.7 ps (4 endpoints, fourth-pass layout before its ECO stage) | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt) |
-| Hold at FF and SS, routed | met | lane +9.2 ps at FF (pass), 1,025 hold buffers (3,921 in the second pass); top -43.6 ps at SS and -23.7 ps at FF (200 endpoints, before its ECO stage), 3,866 hold buffers (first pass: -257 ps) | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt); runs/fourth_pass.rst |
-| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps | lane: worst clock pin 52.2 ps at TT, port skew 11.2 ps (pass); top: clock pin slew 164.7 ps at TT, port registers up to 79 ps from the mean (fail) | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt) |
-| Routing and DRC | no router violation, clean deck | lane clean (0 router violations, deck clean); top: router ended clean, sign-off counts 9 markers at u_lane0's north edge, the deck finds nothing on 292 windows | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial runs, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt, runs/signoff_re_top_fourth_pass_drc.txt) |
-| LVS | clean | lane clean; top clean | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt) |
-| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 3.04% (VDD), 2.47% (VSS), fail, with the M8/M9 grid of 2 um straps every 10.8 um | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt) |
-| Drop at the sensor's supply pins | at most 1% | 0.032% (VDD), 0.069% (VSS) | make sensor-ir on the top's partial run, fourth pass (runs/own_checks_top_fourth_pass.txt) |
-| Power, lane workload | report | lane 30.77 mW; top 165.7 mW with four lanes | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt); top partial run, fourth pass (runs/signoff_re_top_fourth_pass_partial.txt) |
-| Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | sign-off bench on the RTL of commit ba47bb7 (make bench) and the lane's whole run, fourth pass |
-| Bench on the RTL | every run passes | top 17 of 17 items (make bench, RTL of commit ba47bb7), lane 7 of 7 (fourth pass) | make bench; lane whole run, fourth pass |
-| Gate-level bench | every run passes | lane 8 of 8 items (fourth pass); top 24 of 24 (first-pass layout) | both whole runs |
+| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +25.8 ps (pass); top +19.4 ps (pass) | lane whole run, fourth pass (runs/signoff_re_lane_fifth_pass.txt); top whole run, fifth pass (runs/signoff_re_top_fifth_pass.txt) |
+| Hold at FF and SS, routed | met | lane +9.2 ps at FF (pass), 1,025 hold buffers; top +5.4 ps at SS, -1.9 ps at FF on 4 endpoints (open), 2,849 hold buffers (fourth pass 3,866) | lane whole run; top whole run, fifth pass; runs/fifth_pass.rst |
+| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane: 52.2 ps, port skew 11.2 ps (pass); top: port skew 30.2 ps at SS (pass), 1 of 7,726 clock pins over, 68.9 ps (open; fourth pass 2,885 pins, 164.7 ps) | lane whole run; top whole run, fifth pass; runs/clock_nets_fifth_pass.txt |
+| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top 18 slew pins at SS, worst 812 ps (open), no capacitance miss | lane whole run; top whole run, fifth pass |
+| Routing and DRC | no router violation, clean deck | lane clean; top clean (0 router violations, 0 in sign-off's routing check, deck clean on 292 windows) | lane whole run; top whole run, fifth pass |
+| LVS | clean | lane clean; top clean | both whole runs |
+| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 1.58% (VDD), 1.66% (VSS) at u_lane2 (pass; fourth pass 3.04%) | lane whole run; top whole run, fifth pass |
+| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | make sensor-ir on the top's whole run, fifth pass (runs/own_checks_fifth_pass.txt) |
+| Power, lane workload | report | lane 30.77 mW; top 165.8 mW with four lanes | lane whole run; top whole run, fifth pass |
+| Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | both whole runs |
+| Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | both whole runs |
+| Gate-level bench | every run passes | lane 8 of 8 items; top 24 of 24 (fifth-pass layout) | both whole runs |
 | Equivalence, RTL against netlist | proved | pass at both levels | both whole runs |
 | Crossings, structure | pass | pass at both levels with listed entries | both whole runs |
-| Coverage | 90% of lines and branches | top 99.39% / 99.42% (first-pass run), lane 99.24% / 99.29% (fourth pass) | both whole runs |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 27 of 30 and 18 of 20 (fourth pass), 28 of 30 and 19 of 20 with the bench of commit ed1e6db (partial run: bench, coverage, mutants); top 27 of 30 and 18 of 20 (first-pass run) | both whole runs; runs/fourth_pass.rst |
-| Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane whole run, fourth pass (runs/signoff_re_lane_fourth_pass.txt) |
-| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_lane_fourth_pass.txt) |
-| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final, fourth-pass top (runs/own_checks_top_fourth_pass.txt) |
-| SLVT share | at most 25% of cells | lane 19.4%, top 5.7% (fourth pass, routed) | make check-final (runs/own_checks_lane_fourth_pass.txt, runs/own_checks_top_fourth_pass.txt) |
-| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final, fourth-pass top (runs/own_checks_top_fourth_pass.txt) |
-| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included) on the fourth-pass final netlists, through the lock-up latches | make scan-shift (runs/own_checks_top_fourth_pass.txt) |
-| Four-state reset | no control output unknown | pass | make reset-x |
-| Flat timing, func and shift | met | fourth-pass layouts, top before its ECO stage: func setup -23.1 ps SS (9 endpoints; shift met), boundary hold -37.1 ps SS (241 endpoints) and -27.9 ps FF (275); hold inside each lane +30.4 ps SS and +9.3 ps FF, as alone (first pass: -16.7 and -23.5 ps) | make flat-timing (runs/flat_timing_fourth_pass.txt) |
+| Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | both whole runs |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | both whole runs; doc/verification.rst |
+| Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane whole run |
+| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_fifth_pass.txt) |
+| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final, fifth-pass top (runs/own_checks_fifth_pass.txt) |
+| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.7% | make check-final (runs/own_checks_fifth_pass.txt) |
+| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final, fifth-pass top (runs/own_checks_fifth_pass.txt) |
+| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | make scan-shift on the fifth-pass final netlists (runs/own_checks_fifth_pass.txt) |
+| Four-state reset | no control output unknown | pass | make reset-x (runs/own_checks_fifth_pass.txt) |
+| Flat timing, func and shift | met | boundary hold +21.4 ps at SS and +0.2 ps at FF (fourth pass -37.1 and -27.9); hold inside each lane as alone; func setup -80.0 ps at SS on 3 endpoints (the worst a scan input to a lane's SI, unused in func), the top's own hold -1.9 ps at FF (open) | make flat-timing on the fifth-pass layouts (runs/flat_timing_fifth_pass.txt) |
 
 The first plan's sizes were 52,000 ASAP7 cells per lane and 28,000 for the
 top, the requirements' 26,000 and 14,000 at about two ASAP7 cells per generic
@@ -66,6 +65,19 @@ with the reason in doc/plan.rst (Size and utilisation); the locked limits keep
 52,000, and sign-off's size check passes against them. MVD_ENGINES is 3: two
 engines miss 450 cycles on the B case, and the count of engines moves the
 lane's size by only 1.4% each (runs/first_synthesis.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. It hands off the lane,
+signed off, and the top from its best routed database, which is not signed
+off: three items stay open on small margins after the fourth and fifth
+passes' ECO stages (signoff/pending). `make signoff` from a clean checkout
+of it rebuilds both levels with the flows of the runs named above, and its
+ECO stage fails on the top as recorded, leaving the routed top for sign-off
+to judge. The release runs (`signoff run --release`) are recorded in
+runs/signoff_re_lane_release.txt (SIGNOFF PASS) and
+runs/signoff_re_top_release.txt. `make handoff` writes the views of both
+levels and the sensor with their manifest (runs/handoff_manifest_fifth_pass.txt).
 
 ## RTL freeze
 
@@ -102,7 +114,7 @@ input, and the case is named with it.
 | `constraints/` | SDC by level and mode (func, shift) |
 | `flow/` | ORFS configurations and hook scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; diagnostics: the global route across the lanes, the lane abstract's margins, the cells in the sensor column, the boundary segments, cell counts and the clock edge at chosen pins |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; diagnostics: the global route across the lanes, the lane abstract's margins, the cells in the sensor column, the boundary segments, cell counts, the clock edge at chosen pins, the slowest clock nets and the clock at the lane pins |
 | `doc/` | plan, interface, function, floorplan, partition budgets, integration notes, sensor views, review, verification |
 | `runs/` | run table, run records, layout pictures |
 
@@ -127,6 +139,7 @@ Verilog 13, KLayout and Python 3.11.
 | `make check` | floorplan and scan targets on the placed databases |
 | `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level: repair with the final extraction, reroute the touched nets, finish again; table in reports/.../eco.rpt |
 | `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins (`make top-abstract-selftest` moves one pin and expects the stop) |
+| `make clock-nets`, `make lane-pin-clock` | the top's slowest clock nets at SS (CLOCK_STAGE=4_cts for the tree stage); the clock at each lane pin at SS and FF |
 | `make handoff` | the hand-off views of both levels and the sensor into build/handoff, with MANIFEST.csv |
 | `make signoff` | both levels from the committed files to GDS with the ECO stage, the sign-off command on each, then the own checks |
 | `make pictures`, `make pictures-final` | layout pictures for runs/ |
