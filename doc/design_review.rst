@@ -205,7 +205,10 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        layout against 3,921 (runs/own_checks_lane_fourth_pass.txt), top 2,469
        at the tree stage against 5,454 (runs/fourth_pass_trials.txt); scan
        shift on trial re_top6 and the third pass's lane, every chain
-       (runs/scan_shift_third_pass.txt)
+       (runs/scan_shift_third_pass.txt); fifth pass: top 2,635 at the tree
+       stage and 214 at global route, 69 lock-up latches, scan shift through
+       all 20 chains of the routed top (runs/fifth_pass.rst,
+       runs/own_checks_fifth_pass.txt)
    * - L4
      - Flat timing: with the routed lane in the first-pass top, hold inside
        u_lane1 read -16.7 ps (SS) and -23.5 ps (FF) against +0.8 ps alone.

@@ -113,3 +113,7 @@ drop at its supply pins are properties of the routed top, not of these views.
 They come from the final top run: ``make check-final`` holds the top's final
 database to the halo, and ``make sensor-ir`` reads the drop at ``VDD`` and
 ``VSS`` from the top's whole sign-off run against the specification's 1%.
+On the fifth pass's routed top (runs/own_checks_fifth_pass.txt) the halo
+check passes, with no instance within 4 um of ``u_tsens`` and no signal wire
+below M5 over it, and the drop at the supply pins is 0.038% on ``VDD`` and
+0.052% on ``VSS``, so the sensor sees 0.63 mV less than the supply.

@@ -72,8 +72,10 @@ the feed points were not the main cause.
 Placement, global and detailed routing
 --------------------------------------
 
-The top was built from synthesis with the flow of commit 5ecad1d, ten
-threads to global routing and fourteen for detailed routing.
+The top was built from synthesis with the flow of commit 5ecad1d, seven
+threads to placement, ten for the tree and global routing and fourteen for
+detailed routing. The stage times and the lines behind the table are in
+runs/fifth_pass_trials.txt.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +88,7 @@ threads to global routing and fourteen for detailed routing.
      - placement density 0.60 as before
    * - clock tree and its repair
      - 4 min
-     - 2,635 hold buffers, setup +8.2 ps after repair
+     - 2,635 hold buffers, setup +8.4 ps after repair
    * - global route
      - 10 min
      - no overflow, 102 buffers in 64 slew nets, 214 hold buffers, setup
