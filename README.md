@@ -75,8 +75,10 @@ passes' ECO stages (signoff/pending). `make signoff` from a clean checkout
 of it rebuilds both levels with the flows of the runs named above, and its
 ECO stage fails on the top as recorded, leaving the routed top for sign-off
 to judge. The release runs (`signoff run --release`) are recorded in
-runs/signoff_re_lane_release.txt (SIGNOFF PASS) and
-runs/signoff_re_top_release.txt. `make handoff` writes the views of both
+runs/signoff_re_lane_release.txt (SIGNOFF PASS, 29 checks) and
+runs/signoff_re_top_release.txt (SIGNOFF FAIL: 27 checks pass, and slack,
+clocks and electrical fail as above). CI on a clean clone passed at commit
+5e12d3f; the commits after it change records and documents only. `make handoff` writes the views of both
 levels and the sensor with their manifest (runs/handoff_manifest_fifth_pass.txt).
 
 ## RTL freeze
