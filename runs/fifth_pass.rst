@@ -25,12 +25,13 @@ part of the first.
   86 um, because the placer had put the gate beside its enable logic and the
   tree builder put the root among the registers. The ICGx1 then reached 105
   to 214 ps at its output.
-* Leaf nets ran 85 to 110 um with up to 25 registers (164 ps). The tree
-  builder had placed many leaf buffers far from their clusters. Its
+* The slowest leaf nets ran 85 to 96 um with up to 25 registers (164 ps).
+  The tree builder had placed leaf buffers far from their clusters. Its
   obstruction-aware mode moves a buffer that lands on a macro to the
-  macro's edge, and that put a dozen BUFx24 in the top row of the 14 um
-  channel between u_stage2's SRAMs, and others up to 105 um from their
-  registers (clknet_leaf_51's buffer at x = 170 um, its registers at 275).
+  macro's edge, and we read that as the cause: eight BUFx24 of the tree
+  stood in the top row of the 14 um channel between u_stage2's SRAMs, and a
+  leaf buffer of the trial below stood 105 um from its registers
+  (clknet_leaf_51's buffer at x = 170 um, its registers at 275).
 
 The same pile of clock buffers is what the IR check found at the hub's north
 edge (runs/ir_trial_fifth_pass.txt): the drop climbs from 0.5% at y = 251 um
@@ -49,13 +50,13 @@ instead of 100. The first pad of a balanced group is a BUFx12f, since the
 group's roots can now stand apart.
 
 A first trial with only the gates moved and the smaller clusters still had
-leaf nets of 107 to 136 um (the obstruction-aware moves), and the gates'
-nets stayed at 47 to 87 um because the tree builder's roots had moved too.
+leaf nets of 107 to 137 um, and the gates' nets stayed at 47 to 87 um.
 With the whole fix, the tree stage has one clock net over 82 ps at SS, the
 trunk's root net (114 ps at a trunk buffer's input, where the wire crosses
-the lane row), against 154 on the routed fourth-pass top. The clk registers
-arrive within 566 to 639 ps at SS (the fourth pass: 489 to 949 ps), and
-hold repair after the tree added 2,635 buffers.
+the lane row), against 154 on the routed fourth-pass top, and hold repair
+after the tree added 2,635 buffers. Routed, no clock net reads over 82 ps
+at SS; the slowest net that drives registers directly is the sens_clk
+tree's clknet_2_2_0_sens_clk_regs (72.2 ps over 117 um, 9 loads).
 
 Power grid and feed points
 --------------------------
@@ -107,8 +108,8 @@ and then on u_intake.gen_lane[3].work[27]/D as well, pins of cells that
 the repair had not touched, and the stage took those nets' wires off and
 ran it again as it is written to. The third attempt passed the point where
 the first two had stopped but then held 1,338 markers for 60 iterations,
-1,304 of them metal spacing on M1 and M2 between clock nets and the rails in
-the south strip (reports/.../5_route_eco_drc.rpt). The database it wrote was
+1,302 of them metal spacing on M1 and M2, 1,288 naming a clock net and
+1,002 in the south strip (runs/eco_top_fifth_pass.txt). The database it wrote was
 set aside and the routed top from before the ECO stage was kept, so the
 whole sign-off run below judges that layout.
 
@@ -121,7 +122,11 @@ net's slew comes from its wire and reads almost the same at TT: sign-off read
 u_tsens_if.enable_q at 68.9 ps at TT where the flow's extraction gave
 72.2 ps at SS, under the 82 ps at which the stage changes a driver's
 threshold voltage. The stage split that one net (clknet_2_2_0_sens_clk_regs,
-4 and 5 loads).
+4 and 5 loads). Its router then stopped on the same pin with DRT-1231,
+and we stopped the attempt there. The free site did not help, so it was
+taken out of the stage again; the split stays, with a guard that keeps the
+stage from writing a route that ends with violations. Neither has been
+through a finished ECO run.
 
 Sign-off
 --------
@@ -194,4 +199,4 @@ FF as in sign-off, and 3 boundary endpoints miss setup at SS by up to
 80 ps, the worst a scan input through u_lane2's scan_in to a scan flop's SI,
 a path that carries data only in shift mode (doc/partitions.rst).
 
-CI on a clean clone of commit 22ce8af passed in about 15 minutes.
+CI on clean clones of commits 22ce8af and 5e12d3f passed (runs/ci_fifth_pass.txt).

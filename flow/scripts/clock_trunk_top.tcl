@@ -9,16 +9,7 @@ proc trunk_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc trunk_centroid {iterms} {
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
-}
+source [file join [file dirname [info script]] clock_split.tcl]
 
 proc trunk_over_macro {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -170,7 +161,7 @@ if {![info exists ::trunk_taps]} {
     if {![llength $loads]} {
       continue
     }
-    lassign [trunk_centroid $loads] x y
+    lassign [clock_centroid $loads] x y
     set box [$inst getBBox]
     lassign [$inst getLocation] x0 y0
     $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
@@ -250,7 +241,7 @@ if {![info exists ::trunk_taps]} {
   }
   set north_y [expr {$row_top + [trunk_dbu 2]}]
   set north [trunk_route "${trunk_clock}_trunk_north" $root $root_x $root_y $root_x $north_y]
-  lassign [trunk_centroid $south_sinks] south_x south_y
+  lassign [clock_centroid $south_sinks] south_x south_y
   set south [trunk_route "${trunk_clock}_trunk_south" $root $root_x $root_y $south_x $south_y]
   set branches [dict create north [list $north $root_x $north_y] south [list $south $south_x $south_y]]
 
@@ -258,7 +249,7 @@ if {![info exists ::trunk_taps]} {
   set ::trunk_taps {}
   dict for {name iterms} $groups {
     lassign [dict get $branches [expr {[string match strip* $name] ? "south" : "north"}]] branch bx by
-    lassign [trunk_centroid $iterms] x y
+    lassign [clock_centroid $iterms] x y
     set tap [trunk_route "${trunk_clock}_trunk_$name" $branch $bx $by $x $y]
     foreach iterm $iterms {
       $iterm disconnect
@@ -363,7 +354,7 @@ foreach inst [$block getInsts] {
   if {!$leaf || ![llength $loads]} {
     continue
   }
-  lassign [trunk_centroid $loads] x y
+  lassign [clock_centroid $loads] x y
   lassign [[$inst findITerm Y] getAvgXY] found bx by
   if {abs($x - $bx) + abs($y - $by) > [trunk_dbu 10]} {
     set box [$inst getBBox]
@@ -437,31 +428,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[llength $loads] < 2 || [trunk_load_slew $net] <= $split_limit} {
       continue
     }
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -command [list apply {{axis a b} {
-      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
-
-    set original [$driver getInst]
-    set clone [odb::dbInst_create $block [$original getMaster] "[$original getName]_split$round"]
-    [$clone findITerm A] connect [[$original findITerm A] getNet]
-    set output [odb::dbNet_create $block "[$net getName]_split$round"]
-    $output setSigType CLOCK
-    [$clone findITerm Y] connect $output
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    foreach inst [list $original $clone] group [list $first $second] {
-      lassign [trunk_centroid $group] x y
-      set box [$inst getBBox]
-      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
-      $inst setPlacementStatus PLACED
-    }
+    clock_split_net $net $loads "_split$round"
     incr splits
   }
   utl::info FLW 965 "Split round $round: $splits tree nets over $split_limit ps split in two."
@@ -543,7 +510,7 @@ set ::held_clock_pins {}
 proc trunk_pad {name loads} {
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
-  lassign [trunk_centroid $loads] x y
+  lassign [clock_centroid $loads] x y
   # The first pad of a group drives the group's roots, which splitting may have spread apart.
   set master [expr {[llength $loads] > 1 ? "BUFx12f_ASAP7_75t_L" : $::trunk_pad_master}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_buffer"]

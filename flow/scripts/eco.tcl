@@ -147,16 +147,7 @@ foreach inst [$block getInsts] {
 # split along its longer side: the driver is cloned, and each half's driver stands at its centre.
 # On a long net the wire sets the slew, so the typical corner reads almost as much as the slow one
 # (u_tsens_if.enable_q: 72.2 ps at SS in the flow's extraction, 68.9 ps at TT in sign-off's).
-proc eco_centroid {iterms} {
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
-}
+source [file join [file dirname [info script]] clock_split.tcl]
 set ::eco_moved {}
 set split 0
 if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
@@ -182,33 +173,11 @@ if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
     if {[llength $loads] < 2 || $worst <= $::env(ECO_CLOCK_SPLIT_PS)} {
       continue
     }
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -command [list apply {{axis a b} {
-      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set original [$driver getInst]
-    set clone [odb::dbInst_create $block [$original getMaster] "[$original getName]_eco_split"]
-    [$clone findITerm A] connect [[$original findITerm A] getNet]
-    set output [odb::dbNet_create $block "[$net getName]_eco_split"]
-    $output setSigType CLOCK
-    [$clone findITerm Y] connect $output
-    foreach iterm [lrange $sorted $half end] {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    foreach inst [list $original $clone] group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-      lassign [eco_centroid $group] x y
-      set box [$inst getBBox]
-      $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
-      $inst setPlacementStatus PLACED
-    }
+    lassign [clock_split_net $net $loads "_eco_split"] original first second
     lappend ::eco_moved [$original getName]
-    incr split
     utl::info FLW 973 [format "ECO: clock net %s reaches %.1f ps at a sink: split, %d and %d loads." \
-      [$net getName] $worst $half [expr {[llength $sorted] - $half}]]
+      [$net getName] $worst $first $second]
+    incr split
   }
   utl::info FLW 974 "ECO: $split clock nets split."
 }

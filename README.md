@@ -23,7 +23,7 @@ equivalence and mutants, and three stay open on small margins (hold -1.9 ps
 at FF on 4 endpoints, 18 slew pins on long hub-to-strip nets, one clock pin
 at 68.9 ps against 60 ps at TT) (runs/signoff_re_top_fifth_pass.txt). The
 ECO stage that repairs them did not finish: its incremental reroute stopped
-on DRT-1231 and then held 1,338 spacing markers, so the signed figures are
+on DRT-1231 and then held 1,338 markers, so the signed figures are
 those of the routed top before it (runs/eco_top_fifth_pass.txt).
 `signoff/pending` lists every open item with its figure and cause.
 `runs/fourth_pass.rst` and the earlier records tell the history, and
@@ -72,9 +72,11 @@ Release 1.0 is the commit that carries this README. It hands off the lane,
 signed off, and the top from its best routed database, which is not signed
 off: three items stay open on small margins after the fourth and fifth
 passes' ECO stages (signoff/pending). `make signoff` from a clean checkout
-of it rebuilds both levels with the flows of the runs named above, and its
-ECO stage fails on the top as recorded, leaving the routed top for sign-off
-to judge. The release runs (`signoff run --release`) are recorded in
+of it rebuilds both levels with the flows of the runs named above; its ECO
+stage now also splits slow clock nets and refuses to write a route that
+ends with violations, so we expect it to fail on the top as recorded and
+leave the routed top for sign-off to judge. A rebuild from a clean
+checkout has not been run to confirm those figures. The release runs (`signoff run --release`) are recorded in
 runs/signoff_re_lane_release.txt (SIGNOFF PASS, 29 checks) and
 runs/signoff_re_top_release.txt (SIGNOFF FAIL: 27 checks pass, and slack,
 clocks and electrical fail as above). CI on a clean clone passed at commit
