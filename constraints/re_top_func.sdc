@@ -32,6 +32,17 @@ if {[info exists ::flow_scan]} {
 # endpoint keeps a constraint; the shift mode gives them their own budget.
 set scan_budget 370
 source constraints/re_top_scan.tcl
+# Scan inputs carry no data in this mode: scan_en is held at 0, and every path from a scan input
+# ends at a scan flop's SI, which the flop's scan mux then leaves unselected. The kit's scan flop
+# Liberty also checks SI without a condition on SE, so the timer would hold these paths to the
+# 1.111 ns period (flat timing of the fifth pass: -80 ps on scan_in[8] to u_lane2's first scan
+# flop). make flat-timing proves both halves on the final netlists: in shift every endpoint of a
+# path from a scan input is an SI or a scan output, in func every SE pin is at 0. The hold check
+# stays, and shift mode times the same paths at its own period. The flow keeps the setup check
+# too, so that its repair sees the paths as before.
+if {![info exists ::flow_scan]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 source constraints/re_top_ports.tcl
 source constraints/re_top_crossings.tcl

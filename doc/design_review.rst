@@ -245,8 +245,9 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        centred on the die.
      - sign-off ir on the fourth-pass top: 3.04% (VDD) and 2.47% (VSS)
        (runs/signoff_re_top_fourth_pass_partial.txt, runs/ir_trial_fifth_pass.txt);
-       fifth pass: 1.03% (VDD) and 0.99% (VSS), pass
-       (runs/signoff_re_top_fifth_pass.txt)
+       fifth pass, whole run: 1.58% (VDD) and 1.66% (VSS) at u_lane2, pass
+       (runs/signoff_re_top_fifth_pass.txt; the IR check alone on the same
+       layout read 1.03% and 0.99%, runs/signoff_re_top_fifth_pass_partial.txt)
    * - L7
      - One lane line SRAM clocked 138 ps before the earliest register, the
        six spread over 181 ps.

@@ -184,7 +184,16 @@ hold relation. ``temp_alarm`` has no clock. The path from the sensor's alarm
 pin to the port is bounded to one ``hclk`` period (3,333 ps), and the chip
 must synchronise the alarm where it uses it. ``scan_en`` is not timed in
 either mode, so the tester must let it settle before the first clock edge
-after it changes.
+after it changes. In the functional mode the paths from ``scan_in`` have no
+setup check (the SDC's ``set_false_path -setup -from scan_in``): ``scan_en``
+is held at 0 there, and every path from a scan input ends at a scan flop's SI,
+which its scan mux then leaves unselected. The kit's scan flop Liberty also
+checks SI without a condition on SE, so a timer that does not honour the
+exception holds the route from ``scan_in[8]`` to u_lane2's first flop to the
+functional period and finds it about 80 ps short at SS (flat timing of the
+fifth pass). ``make flat-timing`` proves both halves of the exception on the
+final netlists. The hold check on those paths stays, and the shift mode times
+them at its own period.
 
 Clocks
 ------

@@ -55,7 +55,7 @@ ci-early:
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
 
 # Own checks on the final netlists and layouts
-.PHONY: scan-shift scan-shift-selftest flat-timing check-final clock-report clock-nets lane-pin-clock sensor-ir signoff signoff-lane signoff-top \
+.PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock sensor-ir signoff signoff-lane signoff-top \
         top-abstract top-abstract-selftest \
         own-checks
 
@@ -68,6 +68,11 @@ scan-shift-selftest:
 # Reads the parasitics of the whole sign-off runs (build/signoff/re_lane and re_top)
 flat-timing:
 	scripts/flat_timing.sh $(BUILD)/flat_timing
+
+# Bad inputs for flat-timing: missing and truncated SPEF, the lane's module renamed, scan_en released
+# in func, a scan input into a D pin (tests/cases/flat_timing)
+flat-timing-selftest:
+	scripts/flat_timing_selftest.sh $(BUILD)/flat_timing_selftest
 
 # Every level from the committed files to GDS, the sign-off command on each, then the own checks.
 # A failing step does not stop the later ones; the target fails at the end if any did.

@@ -60,7 +60,7 @@ if {$corner ni {SS FF}} { finish "FLAT_CORNER is $corner, not SS or FF" }
 # Inputs
 set top_netlist [setting FLAT_TOP_NETLIST build/re_top/results/asap7/re_top/base/6_final.v]
 set lane_netlist [setting FLAT_LANE_NETLIST build/re_lane/results/asap7/re_lane/base/6_final.v]
-set sdc constraints/re_top_$mode.sdc
+set sdc [setting FLAT_SDC constraints/re_top_$mode.sdc]
 
 # Parasitics: sign-off's extraction of this corner, the flow's final SPEF, named files, or none.
 # The default takes sign-off's when both levels have it.
@@ -437,6 +437,50 @@ foreach {check side} {setup max hold min} {
       report_ends [list [lindex $worst 1]] {-format full -fields {input_pin fanout}}
     }
   }
+}
+
+# Scan inputs in func. The functional SDC takes the setup check off every path from a scan input
+# (set_false_path -setup), because those paths carry no data there. Both halves of that are proved
+# on the flat netlist: in shift, where scan_en is 1, every endpoint of a path from a scan input is
+# a scan flop's SI or a scan output; in func, the SE pin of every scan flop and clock gate is at 0,
+# so that no SI is selected.
+proc proof_rows {kind total_key bad_key total bad text empty_message bad_message} {
+  row $kind $total_key {} {} [llength $total]
+  row $kind $bad_key {} {} [llength $bad]
+  note "\n$text"
+  if {[llength $total] == 0} {
+    fail $empty_message
+  }
+  if {[llength $bad]} {
+    fail "[format $bad_message [llength $bad]]: [join [lrange $bad 0 19] {, }]"
+  }
+}
+if {$mode eq "shift"} {
+  set ends [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay max \
+              -group_path_count 100000000 -endpoint_path_count 1]
+  set bad {}
+  foreach end $ends {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      if {![string match {scan_out\[*\]} $name]} { lappend bad $name }
+    } elseif {![string match */SI $name] || ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend bad $name
+    }
+  }
+  proof_rows scan_inputs endpoints not_si $ends $bad \
+    "Scan inputs: [llength $ends] endpoints of paths from scan_in, [llength $bad] neither a scan flop's SI nor a scan output" \
+    "scan inputs: no path from a scan input was found" \
+    "scan inputs: %d endpoints are neither a scan flop's SI nor a scan output"
+} else {
+  set pins [get_pins -hierarchical */SE]
+  set bad {}
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} { lappend bad [get_full_name $pin] }
+  }
+  proof_rows scan_enable se_pins not_zero $pins $bad \
+    "Scan enable: [llength $pins] SE pins, [llength $bad] not held at 0" \
+    "scan enable: no SE pin was found" "scan enable: %d SE pins are not held at 0 in func"
 }
 
 # Missed slack fails the check unless the run only reports (FLAT_REPORT_ONLY=1).
