@@ -85,11 +85,30 @@ top-eco:
 # The ECO stage of make signoff: one round of eco.tcl on the finished level; when it rerouted
 # anything, the finish stage and the GDS are made again and the table (reports/.../eco.rpt) gets
 # the extracted row after it.
+# eco.tcl repairs and writes 5_route_eco_in.odb; eco_route.tcl routes it, a session an attempt.
+# An attempt that stops with DRT-1231 adds the nets whose pins lost their access to
+# eco_access.nets, and the next one starts afresh with their wires destroyed too; an attempt that
+# fails without adding a net ends the stage. At most ECO_ROUTE_ATTEMPTS.
+ECO_ROUTE_ATTEMPTS ?= 3
+define eco_route
+	if [ -f $(2)/5_route_eco_in.odb ]; then \
+	  touch $(2)/eco_access.nets; attempt=1; \
+	  while :; do \
+	    named=$$(wc -l < $(2)/eco_access.nets); \
+	    if $(1) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt \
+	      ECO_ACCESS_NETS=$(2)/eco_access.nets; then break; fi; \
+	    if [ $$(wc -l < $(2)/eco_access.nets) -le $$named ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
+	      echo "ECO route: attempt $$attempt failed; the routed database before the ECO stands." >&2; exit 1; fi; \
+	    attempt=$$((attempt + 1)); \
+	  done; \
+	fi
+endef
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/re_lane/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/re_top/base
 lane-eco-stage:
-	rm -f $(LANE_REPORTS)/eco.rpt
+	rm -f $(LANE_REPORTS)/eco.rpt $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
 	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call eco_route,$(LANE),$(LANE_RESULTS))
 	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
 	  $(LANE) do-finish && $(LANE) do-gds && \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \
@@ -97,8 +116,9 @@ lane-eco-stage:
 	cat $(LANE_REPORTS)/eco.rpt
 
 top-eco-stage: $(LANE_VIEWS)/re_lane.lef
-	rm -f $(TOP_REPORTS)/eco.rpt
+	rm -f $(TOP_REPORTS)/eco.rpt $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call eco_route,$(TOP),$(TOP_RESULTS))
 	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
 	  $(TOP) do-finish && $(TOP) do-gds && \
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \

@@ -74,6 +74,22 @@ export ECO_CLOCK_SLEW_PS = 82
 # A routed clock net over 55 ps at a sink at the slow corner is split in two (flow/scripts/eco.tcl):
 # a long net's slew comes from its wire and reads almost the same at typical.
 export ECO_CLOCK_SPLIT_PS = 55
+# A lane pin over this transition at the slow corner gets a buffer of its own outside the lane
+# (flow/scripts/eco.tcl, lanepins). The lane was closed with its inputs driven by a BUFx2, its
+# timing views are scalar arcs at an ideal input transition, and the fifth-pass top delivered up
+# to 380 ps at a lane pin, which the top's own timing does not check.
+export ECO_LANE_PIN_SLEW_PS = 60
+# The lanes' scan inputs keep their nets: u_lane2's are the top's tightest functional paths in its
+# own timing (+19.4 ps routed), where the view's scalar arc gives a buffer's delay no credit for
+# its sharper edge (-36 ps on placement estimates with a buffer at each pin); in shift mode they
+# have a 10 ns period.
+export ECO_LANE_PIN_SKIP = scan_in*
+# A lane output whose net reads over this at a load gets a buffer outside the lane (repair_design
+# leaves nets that a lane drives as they are): the slew limit, 320 ps, less SLEW_MARGIN's 20%.
+export ECO_LANE_OUT_SLEW_PS = 256
+# The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
+# incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
+export ECO_REROUTE = all
 # The gated branches of the top's tree spread over about 250 ps, and hold repair needs more buffers
 # than the default share.
 export CTS_MAX_BUFFER_PERCENT = 50

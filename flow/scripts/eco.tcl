@@ -1,12 +1,13 @@
 # ECO stage on a routed level (make lane-eco / top-eco), run in the flow's environment.
 # Reads 6_final.odb with the flow's final extraction (6_final.spef, for both corners), repairs the
-# slew, capacitance, setup and hold misses that the routed wires show, legalises, destroys the
-# wires of every net whose pins changed or moved, and routes those nets again. Writes
-# 5_route.odb and 5_route.sdc, so that the flow's finish stage makes 6_final again from it; the
-# routed database before the ECO is kept as 5_route_pre_eco.odb. With nothing to repair it writes
-# no database. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds only the row of
+# slew, capacitance, setup and hold misses that the routed wires show, legalises, and destroys the
+# wires of every net whose pins changed or moved and of the signal nets beside the moved cells.
+# Writes 5_route_eco_in.odb for eco_route.tcl, which routes those nets again in a session of its
+# own and writes 5_route.odb and 5_route.sdc, so that the flow's finish stage makes 6_final again
+# from it; the routed database before the ECO is kept as 5_route_pre_eco.odb. With nothing to
+# repair it writes no database (with threshold-voltage swaps alone, 5_route.odb unrouted anew). Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds only the row of
 # the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock design setup hold") chooses the repairs; ECO_DRY=1 stops after the repairs
+# ECO_STEPS (default "clock lanepins design setup hold") chooses the repairs; ECO_DRY=1 stops after the repairs
 # and their report, and writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -20,7 +21,7 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "clock design setup hold"}]
+set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "clock lanepins design setup hold"}]
 set block [ord::get_db_block]
 set table $::env(REPORTS_DIR)/eco.rpt
 
@@ -65,8 +66,40 @@ proc snapshot {block} {
   return $state
 }
 
+# Worst transition at a lane input and the number of lane inputs over the limit
+proc lane_input_slews {lane_master limit} {
+  set worst 0.0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr over
+      }
+    }
+  }
+  return [list $worst $over]
+}
+proc report_lane_inputs {} {
+  if {![info exists ::env(ECO_LANE_PIN_SLEW_PS)]} {
+    return
+  }
+  set master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
+  lassign [lane_input_slews $master $::env(ECO_LANE_PIN_SLEW_PS)] worst over
+  utl::info FLW 989 [format "ECO: lane inputs: worst transition %.1f ps, %d over %s ps." \
+    $worst $over $::env(ECO_LANE_PIN_SLEW_PS)]
+}
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
   table_row $table "routed and extracted after the ECO"
+  report_lane_inputs
   exit
 }
 
@@ -127,6 +160,7 @@ proc swap_clock_drivers {block limit_ps} {
 
 report_state before
 table_row $table "routed and extracted, before the ECO"
+report_lane_inputs
 set swapped 0
 if {"clock" in $steps} {
   if {![info exists ::env(ECO_CLOCK_SLEW_PS)]} {
@@ -187,6 +221,102 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Lane pins. The lane's timing views are scalar arcs at an ideal input transition, and its own
+# sign-off drove its inputs from a BUFx2; the top's hierarchical timing does not check the slew at a
+# lane pin. A lane input whose transition at the slow corner exceeds ECO_LANE_PIN_SLEW_PS gets a
+# buffer of its own just outside the lane's edge, driving that pin alone (fifth-pass top: up to
+# 380 ps at u_lane2's scan_in, where the lane's first cell, a hold buffer, took 158 ps in flat
+# timing against 99 ps at the view's ideal transition). repair_design leaves nets that a lane
+# drives as they are (fifth-pass top: u_lane2/ldec_data[49] drove 250 um to u_merge and read
+# 812 ps there); a lane output whose net reads over ECO_LANE_OUT_SLEW_PS at a load gets a buffer
+# just outside the lane that drives the whole net, which repair_design then treats as any other.
+proc lane_pin_buffer {iterm lane_box cell name loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # 2 um outside the lane's edge nearest to the pin
+  lassign [$iterm getAvgXY] found px py
+  set gaps [list [expr {$px - [$lane_box xMin]}] w [expr {[$lane_box xMax] - $px}] e \
+    [expr {$py - [$lane_box yMin]}] s [expr {[$lane_box yMax] - $py}] n]
+  set side [lindex [lsort -stride 2 -integer -index 0 $gaps] 1]
+  set step [expr {round(2.0 * $dbu)}]
+  switch $side {
+    w { set px [expr {[$lane_box xMin] - $step}] }
+    e { set px [expr {[$lane_box xMax] + $step}] }
+    s { set py [expr {[$lane_box yMin] - $step}] }
+    n { set py [expr {[$lane_box yMax] + $step}] }
+  }
+  set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  if {$loads eq ""} {
+    insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
+      -buffer_name $name -net_name "${name}_net"
+  } else {
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name "${name}_net"
+  }
+  return $side
+}
+if {"lanepins" in $steps && ![info exists ::env(ECO_LANE_PIN_SLEW_PS)]} {
+  utl::info FLW 984 "ECO: no ECO_LANE_PIN_SLEW_PS; lane pins are left as they are."
+} elseif {"lanepins" in $steps} {
+  set cell [expr {[info exists ::env(ECO_LANE_PIN_BUFFER)] ? $::env(ECO_LANE_PIN_BUFFER) : "BUFx4f_ASAP7_75t_L"}]
+  set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
+  set out_limit [expr {[info exists ::env(ECO_LANE_OUT_SLEW_PS)] ? $::env(ECO_LANE_OUT_SLEW_PS) : 1e9}]
+  # Lane inputs left as they are (ECO_LANE_PIN_SKIP, patterns of the lane's pin names)
+  set skip [expr {[info exists ::env(ECO_LANE_PIN_SKIP)] ? $::env(ECO_LANE_PIN_SKIP) : {}}]
+  set inputs 0
+  set outputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} {
+      continue
+    }
+    set lane_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set skipped 0
+        foreach pattern $skip {
+          if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            set skipped 1
+          }
+        }
+        if {$skipped} {
+          continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || $pin eq "NULL"} {
+          utl::error FLW 985 "ECO: no timing pin for [$iterm getName]."
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_LANE_PIN_SLEW_PS)} {
+          continue
+        }
+        incr inputs
+        set side [lane_pin_buffer $iterm $lane_box $cell "eco_lane_in_$inputs" [list [$iterm getName]]]
+        utl::info FLW 986 [format "ECO: lane input %s at %.1f ps: %s placed %s of the lane." \
+          [$iterm getName] $slew $cell $side]
+      } elseif {[$iterm isOutputSignal]} {
+        set slew 0.0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            set slew [expr {max($slew, [get_property [sta::find_pin [$load getName]] slew_max])}]
+          }
+        }
+        if {$slew <= $out_limit} {
+          continue
+        }
+        incr outputs
+        set side [lane_pin_buffer $iterm $lane_box $cell "eco_lane_out_$outputs" {}]
+        utl::info FLW 988 [format "ECO: lane output %s reads %.1f ps at a load: %s placed %s of the lane." \
+          [$iterm getName] $slew $cell $side]
+      }
+    }
+  }
+  utl::info FLW 987 "ECO: $inputs lane inputs driven by a buffer of their own, $outputs lane outputs buffered."
+}
+
 if {"design" in $steps} {
   repair_design_helper
 }
@@ -213,6 +343,7 @@ foreach inst $locked {
 }
 check_placement
 report_state "after repair (routed wires on unchanged nets, estimates on new ones)"
+report_lane_inputs
 table_row $table "repaired, estimates on the touched nets"
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   utl::info FLW 963 "ECO_DRY: stopped before routing; nothing written."
@@ -220,21 +351,123 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 }
 
 set after [snapshot $block]
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    lappend touched $net
+  }
+}
+
+# Neighbours. A pin beside a new or moved cell can lose its access point on a net that the repair
+# did not touch (DRT-1231 on u_stage3.stg_rd_data[28]/SI in the top's first ECO). Every signal net
+# of a cell within ECO_NEIGHBOUR_UM across and one row above or below such a cell loses its wires
+# too, so that the router finds those pins' access again. Clock nets keep their wires; a clock pin
+# that still loses its access is named by the router and handled by eco_route.tcl.
+set reach [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.0}]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_x [expr {round($reach * $dbu)}]
+set bin [expr {round(5.0 * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $inst
+    }
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || $name in $::eco_moved
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set moved_loc [dict create]
+foreach {net_name pins} $before {
+  foreach pin $pins {
+    dict set moved_loc [lindex $pin 0] [lrange $pin 3 4]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $moved_loc $name] && [dict get $moved_loc $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+set neighbour_nets [dict create]
+set is_touched [dict create]
+foreach net $touched {
+  dict set is_touched [$net getName] 1
+}
+foreach inst [lsort -unique $changed] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
+  set seen {}
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] <= $x0 || [$obox xMin] >= $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          if {![dict exists $is_touched [$net getName]]} {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+foreach net [concat $touched [dict values $neighbour_nets]] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 962 [format "ECO: %d nets to route again (%d changed, %d beside %d new or moved cells)." \
+  [expr {[llength $touched] + [dict size $neighbour_nets]}] [llength $touched] \
+  [dict size $neighbour_nets] [llength [lsort -unique $changed]]]
+set touched [expr {[llength $touched] + [dict size $neighbour_nets]}]
+
+# ECO_REROUTE = all: every signal and clock net loses its wires and the router starts from the
+# guides (the changed nets' guides are new, the others' are the flow's). On the fifth-pass top the
+# router stopped with DRT-1231 at the start of its third iteration in every incremental attempt,
+# on u_stage3.stg_rd_data[28]/SI, a pin with no new or moved cell within 6 um in its row. The router raises
+# it when none of a pin's access points lies in the worker's box (FlexDRWorker::initNet_term_helper);
+# a likely cause, not proven, is that the ECO session computes access points again and old wires
+# end on points that are no longer among them. The flow's own route, with no old wire, met none.
+if {$touched > 0 && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr all
     }
-    incr touched
   }
+  utl::info FLW 990 "ECO: ECO_REROUTE all: the wires of all $all routed nets go; the router starts from the guides."
 }
-utl::info FLW 962 "ECO: $touched nets to route again."
 file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
 if {$touched == 0} {
   if {$swapped == 0} {
@@ -256,59 +489,9 @@ if {$touched == 0} {
 
 global_route -end_incremental
 global_connect
-file delete -force $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-if {[info exists ::env(dbProcessNode)] && $::env(dbProcessNode) ne ""} {
-  lappend route_args -db_process_node $::env(dbProcessNode)
-}
-# The router can stop with DRT-1231 on a pin beside a new cell that lost its access point, on a
-# net that the ECO did not touch. Those nets lose their wires too and the router runs again, at
-# most three times; the pins come from this run's log, where the router names them.
-set log_file [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} failure]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $failure] || ![file readable $log_file]} {
-    error $failure
-  }
-  set source [open $log_file]
-  set text [read $source]
-  close $source
-  set nets {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  if {[dict size $nets] == 0} {
-    error $failure
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::warn FLW 966 "ECO: DRT-1231 on [dict size $nets] nets ([join [dict keys $nets] {, }]); their wires go and the router runs again."
-}
-# A route that ends with violations is not written: the routed database before the ECO stands.
-# (The top's ECO ended once with 1,338 spacing markers after 64 iterations.)
-set markers 0
-set report_file $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-if {[file readable $report_file]} {
-  set source [open $report_file]
-  set markers [regexp -all {violation type:} [read $source]]
-  close $source
-}
-if {$markers > 0} {
-  utl::error FLW 975 "ECO: the router left $markers violations ($report_file); nothing written."
-}
-if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-orfs_write_db $results/5_route.odb
-orfs_write_sdc $results/5_route.sdc
+# The router runs in sessions of its own (eco_route.tcl), from this database: a detailed_route
+# that stopped on an error leaves its shapes behind in the session, and a second one there began
+# with the first one's violations added (2,735, then 3,404 and 4,074 in the top's first ECO).
+orfs_write_db $results/5_route_eco_in.odb
+orfs_write_sdc $results/5_route_eco_in.sdc
+utl::info FLW 976 "ECO: repaired database written for routing (5_route_eco_in.odb)."
