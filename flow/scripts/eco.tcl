@@ -1,14 +1,18 @@
-# ECO stage on a routed level (make lane-eco / top-eco), run in the flow's environment.
+# ECO stage on a routed level (make lane-eco-stage / top-eco-stage), run in the flow's environment.
 # Reads 6_final.odb with the flow's final extraction (6_final.spef, for both corners), repairs the
 # slew, capacitance, setup and hold misses that the routed wires show, legalises, and destroys the
-# wires of every net whose pins changed or moved and of the signal nets beside the moved cells.
-# Writes 5_route_eco_in.odb for eco_route.tcl, which routes those nets again in a session of its
-# own and writes 5_route.odb and 5_route.sdc, so that the flow's finish stage makes 6_final again
-# from it; the routed database before the ECO is kept as 5_route_pre_eco.odb. With nothing to
-# repair it writes no database (with threshold-voltage swaps alone, 5_route.odb unrouted anew). Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds only the row of
-# the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold") chooses the repairs; ECO_DRY=1 stops after the repairs
-# and their report, and writes nothing.
+# wires of every net whose pins changed or moved and of the signal nets beside the moved cells
+# (ECO_REROUTE = all: of every net). Writes 5_route_eco_in.odb for eco_route.tcl, which routes it
+# in a session of its own and writes 5_route.odb and 5_route.sdc, so that the flow's finish stage
+# makes 6_final again from it; the routed database before the ECO is kept as 5_route_pre_eco.odb.
+# With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
+# 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
+# only the row of the database as it stands, after the finish stage).
+# ECO_STEPS (default "clock lanepins design setup hold") chooses the repairs; ECO_DRY=1 stops after
+# the repairs and their report, and writes nothing.
+# The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
+# the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
+# is optimistic on those nets; the extracted row after the finish stage is the figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set results $::env(RESULTS_DIR)
@@ -217,7 +221,6 @@ if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
@@ -323,7 +326,11 @@ if {"design" in $steps} {
 if {"setup" in $steps} {
   repair_timing_helper -setup -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT)
 }
+# The hold repair alone may use the kit's delay cells (HB*), which the platform's *xp* pattern bars.
+# Freed before repair_design, they served it as repeaters: the top's ECO rounds 1 and 2 drove long
+# wires from 53 and 86 HB1xp67 cells, which read up to 903 ps of slew and 500 ps of delay.
 if {"hold" in $steps} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT)
 }
 # Only new and resized cells move: the others are locked while the repair's cells are legalised,
@@ -342,9 +349,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-report_state "after repair (routed wires on unchanged nets, estimates on new ones)"
+report_state "after repair (extraction on unchanged nets, wire-load models on changed ones)"
 report_lane_inputs
-table_row $table "repaired, estimates on the touched nets"
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+utl::info FLW 991 "ECO: new cells by master: [join [lmap {master count} [lsort -stride 2 -index 0 $added] {string cat $master " " $count}] {, }]"
+table_row $table "repaired, wire-load models on changed nets"
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   utl::info FLW 963 "ECO_DRY: stopped before routing; nothing written."
   exit
