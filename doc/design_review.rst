@@ -220,7 +220,10 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        +30.4 ps at SS and +9.3 ps at FF, as alone; the boundary misses hold
        by 37.1 ps at SS because the top was built on the lane's tree-stage
        views (runs/flat_timing_fourth_pass.txt); fifth pass, top built on
-       the lane's final views: runs/flat_timing_fifth_pass.txt
+       the lane's final views: runs/flat_timing_fifth_pass.txt; sixth pass,
+       with the functional mode's setup check off the scan inputs (proved by
+       make flat-timing): setup met in both modes at SS and FF, the top's own
+       hold -1.9 ps at FF still open (runs/flat_timing_sixth_pass_pre_eco.txt)
    * - L5
      - Electrical: repair after global routing was skipped at the top, which
        left 242 slew pins and 10 capacitance misses, and the ECO stage had
@@ -236,7 +239,12 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        ECO stage repaired hold and slew on estimates but its reroute did not
        converge (DRT-1231, then 1,338 spacing markers), so the top is judged
        before it with 18 slew pins and hold -1.9 ps at FF, still open
-       (runs/eco_top_fifth_pass.txt, runs/signoff_re_top_fifth_pass.txt)
+       (runs/eco_top_fifth_pass.txt, runs/signoff_re_top_fifth_pass.txt);
+       sixth pass: the stage routes in sessions of its own and, on the top,
+       routes every net again from the guides (0 violations in 52.6 minutes),
+       but its repair had taken the kit's delay cells as repeaters (79 slew
+       pins after round 1, setup -595 ps after round 2); fixed, not yet judged
+       on a finished round (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt)
    * - L6
      - IR: the M8/M9 grid of 2 um straps every 10.8 um was never measured.
      - moderate

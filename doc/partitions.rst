@@ -63,6 +63,22 @@ so that hold is met inside the lane without help from the top.
 The rst_n pin is a synchronous input like the others: the top synchronises
 rst_n and passes it through one more flop to the four lanes.
 
+Transition at the lane pins. The lane was closed with a BUFx2 driving each
+input, and its timing views are scalar arcs written at an ideal input
+transition, so the top's hierarchical timing gives no account of a slow edge
+at a lane pin and does not check its slew. On the fifth-pass top, 119 of the
+364 lane inputs see more than 60 ps at SS: u_lane0's stg_rd_data up to
+322 ps, u_lane2's scan_in up to 380 ps (the ECO stage's report on the
+flow's extraction at SS, runs/eco_top_sixth_pass.txt). Flat timing still
+meets every boundary path, since the lane's side has margin, but a slow edge
+costs the lane's first cell: on u_lane2's scan_in the hold buffer took 158 ps
+in flat timing against 99 ps at the view's ideal edge. The ECO stage gives
+every lane input over 60 ps except scan_in a buffer of its own 2 um outside
+the lane (scan_in is left, since the view gives a buffer there no credit and
+those are the top's tightest functional paths); no top with those buffers
+has been judged yet. A chip team that builds its own top should hold the
+transition at each lane input to about 60 ps at SS.
+
 Check against the placed top
 ----------------------------
 

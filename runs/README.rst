@@ -352,6 +352,46 @@ this history; the runs of the fourth pass name commits of this history.
      - 1,338 markers after 64 iterations
      -
      - eco_top_fifth_pass.txt
+   * - the same top, ECO stage routed incrementally (changed nets and their neighbours)
+     - re_top
+     - DRT-1231 at the third iteration, stopped
+     - +31.5
+     - 0
+     - +8.0 (wire-load models)
+     -
+     - 897 after the second iteration
+     -
+     - sixth_pass.rst, eco_top_sixth_pass.txt
+   * - the same top, ECO round 1 (lane pins buffered, every net routed again)
+     - re_top
+     - routed and finished, set aside
+     - +35.1
+     - 0
+     - -1.6 (FF)
+     -
+     - 0 from the router; 79 slew and 23 capacitance misses
+     -
+     - sixth_pass.rst, eco_top_sixth_pass.txt
+   * - round 1's top, ECO round 2
+     - re_top
+     - routed and finished, set aside
+     - -595.3
+     - -873.0
+     - +7.6
+     -
+     - 0 from the router; 75 slew and 12 capacitance misses
+     -
+     - sixth_pass.rst, eco_top_sixth_pass.txt
+   * - the fifth pass's routed top before its ECO stage, this pass's constraints (whole sign-off run)
+     - re_top
+     - routed, SIGNOFF OPEN
+     - +46.5
+     - 0
+     - -1.9 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 5,180
+     - sixth_pass.rst, signoff_re_top_sixth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

@@ -16,13 +16,13 @@ re_top,bench_cycles_per_mb,375
 re_top,cell_area_um2,5179.94
 re_top,core_area_um2,138885
 re_top,die_area_um2,140598
-re_top,excepted_endpoints,848
-re_top,exceptions,16
+re_top,excepted_endpoints,868
+re_top,exceptions,17
 re_top,hold_slack_ns,-0.001908
 re_top,max_delays_ns,54.444
 re_top,period_ns,1.111
 re_top,power_mw,165.818
-re_top,setup_slack_ns,0.01939
+re_top,setup_slack_ns,0.046512
 re_top,synth_cells,22425
-re_top,timed_endpoints,33161
+re_top,timed_endpoints,33141
 re_top,wire_length_um,379072

@@ -162,6 +162,13 @@ reason = "the count to add is held while its handshake request is up, and hclk a
 
 [[crossing]]
 scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held at 0, and every path from a scan input ends at a scan flop's SI, through each lane's scan_in for chains 0 to 15, which the flop's scan mux then leaves unselected; make flat-timing proves both halves on the final netlists. The functional SDC therefore takes the setup check off these paths (set_false_path -setup) and keeps their hold check, and shift mode times them at its own period"
+
+[[crossing]]
+scheme = "static"
 from = ["u_lambda.gen_entry[*].value"]
 to = ["u_intake.lookup_lambda"]
 reason = "a lambda entry can be written only while STATUS.STOPPED holds the intake closed. lookup_lambda follows the table every cycle, but a lane's lambda register takes it only in the cycle after an MB's first beat, which the intake accepts only while open, so the value taken never changes while clk reads it"
