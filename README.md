@@ -20,7 +20,7 @@ The top was rebuilt on the lane's final views with the flow of commit
 5ecad1d (runs/fifth_pass.rst). Its whole sign-off run with the sixth pass's
 constraints says SIGNOFF OPEN: 26 checks pass, among them DRC, routing,
 LVS, IR, the gate-level bench, equivalence and mutants, and three stay open
-on small margins (hold -1.9 ps at FF on 4 endpoints, 18 slew pins, one clock
+(hold -1.9 ps at FF on 4 endpoints, 18 slew pins up to 812 ps, one clock
 pin at 68.9 ps against 60 ps at TT) (runs/signoff_re_top_sixth_pass.txt).
 The ECO stage that repairs them now routes clean, by routing the whole top
 again from the guides after every incremental attempt had stopped on
@@ -73,7 +73,7 @@ lane's size by only 1.4% each (runs/first_synthesis.rst).
 
 Release 1.0 is the commit that carries this README. It hands off the lane,
 signed off, and the top from its best routed database, which is not signed
-off: three items stay open on small margins (signoff/pending). That database
+off: three items stay open (signoff/pending). That database
 is the fifth pass's routed top before its ECO stage; its finish stage, run
 again from the same routed database in this pass, gives a database of the
 same checksum. `make signoff` from a clean checkout of this commit rebuilds
