@@ -85,7 +85,9 @@ stage fails, sign-off judges the finished top before it. A rebuild from a
 clean checkout has not been run to confirm the figures. The release runs
 (`signoff run --release`) are recorded in runs/signoff_re_lane_release.txt
 (SIGNOFF PASS, 29 checks) and runs/signoff_re_top_release_sixth_pass.txt
-(the top's, on the database that its whole run judged). The CI run on a
+(SIGNOFF FAIL on the database that the top's whole run judged: 27 checks
+pass, and slack, clocks and electrical fail, since the release bars allow no
+open item). The CI run on a
 clean clone of this pass is recorded in runs/ci_sixth_pass.txt. `make
 handoff` writes the views of both levels and the sensor with their manifest
 (runs/handoff_manifest_sixth_pass.txt).
