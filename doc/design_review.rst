@@ -243,8 +243,9 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        sixth pass: the stage routes in sessions of its own and, on the top,
        routes every net again from the guides (0 violations in 52.6 minutes),
        but its repair had taken the kit's delay cells as repeaters (79 slew
-       pins after round 1, setup -595 ps after round 2); fixed, not yet judged
-       on a finished round (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt)
+       pins after round 1, setup -595 ps after round 2); fixed, round 3
+       reads hold +6.0 ps and 24 slew pins by the flow's extraction, not
+       judged by sign-off (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt)
    * - L6
      - IR: the M8/M9 grid of 2 um straps every 10.8 um was never measured.
      - moderate

@@ -382,6 +382,16 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router; 75 slew and 12 capacitance misses
      -
      - sixth_pass.rst, eco_top_sixth_pass.txt
+   * - the top before the ECO, ECO round 3 (delay cells freed for the hold repair alone), 6 threads
+     - re_top
+     - routed and finished, not judged by sign-off
+     - +31.8
+     - 0
+     - +6.0
+     -
+     - 0 from the router; 24 slew misses, no capacitance miss
+     -
+     - sixth_pass.rst, eco_top_sixth_pass.txt
    * - the fifth pass's routed top before its ECO stage, this pass's constraints (whole sign-off run)
      - re_top
      - routed, SIGNOFF OPEN

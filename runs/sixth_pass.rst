@@ -112,12 +112,27 @@ at SS and FF (func +27.6 ps at SS) and still reads the top's own hold miss,
 -1.9 ps at FF (runs/flat_timing_sixth_pass.txt, with its differences from
 the hierarchical figures).
 
+Round 3
+-------
+
+A third round with the fix, on the top before the ECO (make top-eco-stage
+at 6 threads beside the sign-off runs, in its own build folder), routed
+clean in 114 minutes (11,989, 1,675, 1,250, 49, 7, 6, 6 and 0 violations).
+By the flow's extraction the finished top reads setup +31.8 ps, hold +6.0
+ps, no capacitance miss and 24 slew misses (18 before the ECO): the hold
+misses are repaired, but the long wires that reached a lane pin now end at
+the lane-pin buffer's input (up to 691 ps at eco_lane_in_659263/A), and
+the flow's own repeaters wire8889 to wire8956 still read up to 487 ps. The
+repair's wire-load models see none of that. Sign-off has not judged this
+top, and its clock pins at TT were not measured (runs/eco_top_sixth_pass.txt).
+The next step is a repair that sees the wires: the long wire into a lane-pin
+buffer needs its own repeaters, and the cause of the flow's repeaters'
+slow inputs has not been traced.
+
 Not done
 --------
 
-* No ECO round with the delay cells freed for the hold repair alone has
-  been judged; a third round on the top before the ECO was still routing
-  when this record was written (it runs at 6 threads beside sign-off).
+* Sign-off has not judged the round-3 top.
 * The flat port reference (the lanes' registers count towards the mean
   arrival) and the lane views' ideal input transition make flat and
   hierarchical setup differ by 18.9 ps of reference and by the lanes' first

@@ -25,8 +25,9 @@ pin at 68.9 ps against 60 ps at TT) (runs/signoff_re_top_sixth_pass.txt).
 The ECO stage that repairs them now routes clean, by routing the whole top
 again from the guides after every incremental attempt had stopped on
 DRT-1231, but its two rounds made the top worse, because its repair took the
-kit's delay cells as repeaters. That is fixed, and no round with the fix has
-been judged, so the signed figures are those of the routed top before the
+kit's delay cells as repeaters. With that fixed, a third round repairs hold
+(+6.0 ps) but leaves 24 slew pins by the flow's extraction, and sign-off has
+not judged it, so the signed figures are those of the routed top before the
 ECO stage (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt).
 `signoff/pending` lists every open item with its figure and cause.
 `runs/sixth_pass.rst` and the earlier records tell the history, and
