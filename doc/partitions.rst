@@ -72,7 +72,8 @@ at a lane pin and does not check its slew. On the fifth-pass top, 119 of the
 flow's extraction at SS, runs/eco_top_sixth_pass.txt). Flat timing still
 meets every boundary path, since the lane's side has margin, but a slow edge
 costs the lane's first cell: on u_lane2's scan_in the hold buffer took 158 ps
-in flat timing against 99 ps at the view's ideal edge. The ECO stage gives
+in flat timing against 99 ps at the view's ideal edge
+(runs/diagnostics_sixth_pass.txt). The ECO stage gives
 every lane input over 60 ps except scan_in a buffer of its own 2 um outside
 the lane (scan_in is left, since the view gives a buffer there no credit and
 those are the top's tightest functional paths); no top with those buffers

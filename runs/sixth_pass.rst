@@ -19,7 +19,8 @@ database (5_route_eco_in.odb) and routes it in sessions of their own
 as well.
 
 The pin itself has no new or moved cell within 6 um in its row (compared
-between the databases before and after the repair). The router raises
+between the databases before and after the repair;
+runs/diagnostics_sixth_pass.txt). The router raises
 DRT-1231 when none of a pin's access points lies in the worker's box
 (FlexDRWorker::initNet_term_helper). A likely cause, not proven, is that the
 ECO session computes access points again and old wires end on points that
@@ -40,9 +41,10 @@ Inputs over 60 ps at SS get a BUFx4f 2 um outside the lane's edge (107
 pins); the scan inputs are left as they are, because the view gives a
 buffer there no credit for its sharper edge and u_lane2's scan inputs are the
 top's tightest functional paths (-36 ps on placement estimates with a buffer
-at each pin, against +6 without). repair_design leaves nets that a lane
+at each pin, against +6 without; runs/diagnostics_sixth_pass.txt). repair_design leaves nets that a lane
 drives as they are: u_lane2/ldec_data[49] and [51] drove 250 um to u_merge
-and read 812 and 782 ps there; each now has a buffer outside the lane.
+and read 812 and 782 ps there (runs/diagnostics_sixth_pass.txt); each now
+has a buffer outside the lane.
 
 The route converged (11,784, 1,553, 1,267, 40, 7, 7 and 0 violations), but
 the finished top read hold -1.6 ps at FF, 79 slew and 23 capacitance misses
