@@ -85,6 +85,7 @@ signoff-lane:
 # An ECO stage that cannot route leaves the finished level as it was; sign-off then judges that,
 # and the target still fails.
 signoff-top:
+	$(MAKE) top-route
 	$(MAKE) top-abstract
 	$(MAKE) top-gds
 	status=0; \
@@ -100,7 +101,8 @@ signoff:
 	exit $$status
 
 # The top's routed database takes the lane's shipped abstract when only its obstructions differ
-# (a top built on the lane's tree-stage views); the finish stage then runs again.
+# (a top built on the lane's tree-stage views); the finish stage then runs again. It reads the
+# routed database, so make signoff routes the top first: from a clean checkout there is none.
 top-abstract: $(LANE_VIEWS)/re_lane.lef
 	$(OPENROAD) -python -no_init -no_splash -exit $(ROOT)/flow/scripts/refresh_abstract.py \
 	  $(TOP_RESULTS)/5_route.odb $(LANE_VIEWS)/re_lane.lef re_lane

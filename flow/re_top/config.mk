@@ -74,19 +74,22 @@ export ECO_CLOCK_SLEW_PS = 82
 # A routed clock net over 55 ps at a sink at the slow corner is split in two (flow/scripts/eco.tcl):
 # a long net's slew comes from its wire and reads almost the same at typical.
 export ECO_CLOCK_SPLIT_PS = 55
-# A lane pin over this transition at the slow corner gets a buffer of its own outside the lane
-# (flow/scripts/eco.tcl, lanepins). The lane was closed with its inputs driven by a BUFx2, its
-# timing views are scalar arcs at an ideal input transition, and the fifth-pass top delivered up
-# to 380 ps at a lane pin, which the top's own timing does not check.
+# ECO stage steps (flow/scripts/eco.tcl). The lane pins get no buffers of their own any more: in
+# the third ECO round the buffers at the lanes' edges made the wires from their drivers the worst
+# slew pins (u_lane1/stg_rd_data[0]: 117.7 ps at the lane pin before, 691.2 ps at its buffer's
+# input once routed; runs/eco_top_seventh_pass.txt), and flat timing, which times the lanes'
+# cells at the transitions that the top delivers, met setup in both modes and boundary hold
+# without them (runs/flat_timing_sixth_pass_pre_eco.txt). A lane pin's transition stays under the
+# slew limit like any other load's; the stage reports the lane inputs' worst transition and how
+# many read over ECO_LANE_PIN_SLEW_PS.
+export ECO_STEPS = clock repeaters design setup hold
 export ECO_LANE_PIN_SLEW_PS = 60
-# The lanes' scan inputs keep their nets: u_lane2's are the top's tightest functional paths in its
-# own timing (+19.4 ps routed), where the view's scalar arc gives a buffer's delay no credit for
-# its sharper edge (-36 ps on placement estimates with a buffer at each pin); in shift mode they
-# have a 10 ns period.
-export ECO_LANE_PIN_SKIP = scan_in*
-# A lane output whose net reads over this at a load gets a buffer outside the lane (repair_design
-# leaves nets that a lane drives as they are): the slew limit, 320 ps, less SLEW_MARGIN's 20%.
-export ECO_LANE_OUT_SLEW_PS = 256
+# Repeater chains for nets over three quarters of the 320 ps slew limit, one BUFx4f at least every
+# 60 um: the third round's BUFx2 repeaters 171 to 176 um apart on M2 and M3 read 400 to 487 ps,
+# one 135 um away read 328 ps, so 60 um leaves room for a route twice the straight distance.
+export ECO_REPEATER_SLEW_PS = 240
+export ECO_REPEATER_UM = 60
+export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
 # The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
 export ECO_REROUTE = all

@@ -8,8 +8,8 @@
 # With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold") chooses the repairs; ECO_DRY=1 stops after
-# the repairs and their report, and writes nothing.
+# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters" is the other step) chooses
+# the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
 # is optimistic on those nets; the extracted row after the finish stage is the figure.
@@ -224,19 +224,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Lane pins. The lane's timing views are scalar arcs at an ideal input transition, and its own
-# sign-off drove its inputs from a BUFx2; the top's hierarchical timing does not check the slew at a
-# lane pin. A lane input whose transition at the slow corner exceeds ECO_LANE_PIN_SLEW_PS gets a
-# buffer of its own just outside the lane's edge, driving that pin alone (fifth-pass top: up to
-# 380 ps at u_lane2's scan_in, where the lane's first cell, a hold buffer, took 158 ps in flat
-# timing against 99 ps at the view's ideal transition). repair_design leaves nets that a lane
-# drives as they are (fifth-pass top: u_lane2/ldec_data[49] drove 250 um to u_merge and read
-# 812 ps there); a lane output whose net reads over ECO_LANE_OUT_SLEW_PS at a load gets a buffer
-# just outside the lane that drives the whole net, which repair_design then treats as any other.
-proc lane_pin_buffer {iterm lane_box cell name loads} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  # 2 um outside the lane's edge nearest to the pin
+# The point 2 um outside a lane's edge nearest to one of its pins, in microns
+proc lane_edge_point {iterm lane_box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found px py
   set gaps [list [expr {$px - [$lane_box xMin]}] w [expr {[$lane_box xMax] - $px}] e \
     [expr {$py - [$lane_box yMin]}] s [expr {[$lane_box yMax] - $py}] n]
@@ -248,7 +238,277 @@ proc lane_pin_buffer {iterm lane_box cell name loads} {
     s { set py [expr {[$lane_box yMin] - $step}] }
     n { set py [expr {[$lane_box yMax] + $step}] }
   }
-  set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  return [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $side]
+}
+# Repeaters. repair_design spaces its repeaters by its own wire model, which the routed top does not
+# bear out: in the top's third ECO round its BUFx2 repeaters stood 171 to 176 um apart on M2 and M3
+# and read 400 to 487 ps at the next one's input once routed (runs/eco_top_seventh_pass.txt). A
+# signal net whose slowest load reads over ECO_REPEATER_SLEW_PS at the slow corner (extraction),
+# and whose loads lie together (within ECO_REPEATER_UM / 2 of their centre), gets a chain of
+# ECO_REPEATER_CELL from its driver to its loads, one at least every ECO_REPEATER_UM along the
+# straight line between them. A net that a lane drives gets its first repeater 2 um outside the
+# lane's edge. A point inside a macro moves to the macro's nearest edge (2 um out from a lane,
+# 5 um from the others); a point off the rows is dropped. Nets with spread loads are left to
+# repair_design.
+proc driver_point {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend drivers [list [$iterm getInst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend drivers [list NULL [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $bterm]
+    }
+  }
+  return $drivers
+}
+# rows: a dict from the row's index (rows of one height from y = 0) to its x ranges
+proc in_rows {x y rows} {
+  set key [expr {int(floor($y / [dict get $rows height]))}]
+  if {![dict exists $rows $key]} {
+    return 0
+  }
+  foreach {x0 x1} [dict get $rows $key] {
+    if {$x >= $x0 && $x <= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc in_box {x y boxes} {
+  foreach entry $boxes {
+    lassign $entry x0 y0 x1 y1 margin
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return $entry
+    }
+  }
+  return {}
+}
+# The point itself when it lies on a row and off every macro (with its margin); else the nearest
+# of the four points just outside the macro's edges that does; else nothing
+proc legal_point {x y boxes rows} {
+  set entry [in_box $x $y $boxes]
+  if {$entry eq ""} {
+    return [expr {[in_rows $x $y $rows] ? [list $x $y] : {}}]
+  }
+  lassign $entry x0 y0 x1 y1 margin
+  set step [expr {$margin + 0.1}]
+  set moves [list [expr {$x - $x0}] [list [expr {$x0 - $step}] $y] \
+    [expr {$x1 - $x}] [list [expr {$x1 + $step}] $y] \
+    [expr {$y - $y0}] [list $x [expr {$y0 - $step}]] \
+    [expr {$y1 - $y}] [list $x [expr {$y1 + $step}]]]
+  foreach {distance point} [lsort -stride 2 -real -index 0 $moves] {
+    lassign $point px py
+    if {[in_box $px $py $boxes] eq "" && [in_rows $px $py $rows]} {
+      return $point
+    }
+  }
+  return {}
+}
+set ::eco_repeaters 0
+if {"repeaters" in $steps} {
+  foreach name {ECO_REPEATER_SLEW_PS ECO_REPEATER_UM ECO_REPEATER_CELL} {
+    if {![info exists ::env($name)]} {
+      utl::error FLW 992 "ECO: the repeaters step needs $name."
+    }
+  }
+  set limit $::env(ECO_REPEATER_SLEW_PS)
+  set spacing $::env(ECO_REPEATER_UM)
+  set cell $::env(ECO_REPEATER_CELL)
+  set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+        [expr {[[$inst getMaster] getName] eq $lane_master ? 2.0 : 5.0}]]
+    }
+  }
+  set height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set rows [dict create height $height]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [expr {int(round([$box yMin] / double($dbu) / $height))}] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+  # Candidates first, all on the extraction, before any net changes
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || $pin eq "NULL"} {
+          utl::error FLW 993 "ECO: no timing pin for [$iterm getName]."
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
+    if {$worst > $limit && [llength $loads] > 0} {
+      lappend candidates [list $net $worst $loads]
+    }
+  }
+  set chained 0
+  set spread 0
+  foreach entry $candidates {
+    lassign $entry net worst loads
+    set drivers [driver_point $net]
+    if {[llength $drivers] != 1} {
+      utl::warn FLW 994 "ECO: [$net getName] reads [format %.1f $worst] ps and has [llength $drivers] drivers; left to repair_design."
+      continue
+    }
+    lassign [lindex $drivers 0] driver_inst dx dy driver
+    set xs [lsort -real [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 1}]]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $spacing / 2.0} {
+      incr spread
+      utl::info FLW 995 [format "ECO: %s reads %.1f ps; its %d loads are spread, left to repair_design." \
+        [$net getName] $worst [llength $loads]]
+      continue
+    }
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    # A net that a lane drives starts its chain 2 um outside the lane's edge
+    set first {}
+    if {$driver_inst ne "NULL" && [[$driver_inst getMaster] getName] eq $lane_master} {
+      lassign [lane_edge_point $driver [$driver_inst getBBox]] dx dy side
+      set first [legal_point $dx $dy $boxes $rows]
+    }
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    # Three ways from the driver to the loads: the straight line, and the two L-shaped routes.
+    # Along each, every 2 um is a free spot (on a row, off every macro with its margin) or not;
+    # from the driver, the next repeater takes the farthest free spot within ECO_REPEATER_UM, or
+    # the first free spot beyond a stretch with none (a macro's crossing), until the loads lie
+    # within ECO_REPEATER_UM. The way whose longest stretch between chain points is shortest is
+    # taken.
+    set best {}
+    set best_gap 1e9
+    foreach way [list [list [list $dx $dy] [list $cx $cy]] \
+                      [list [list $dx $dy] [list $cx $dy] [list $cx $cy]] \
+                      [list [list $dx $dy] [list $dx $cy] [list $cx $cy]]] {
+      # free spots: distance along the way, x, y
+      set free {}
+      set along 0.0
+      foreach {a b} [concat {*}[lrange $way 0 end-1]] {c d} [concat {*}[lrange $way 1 end]] {
+        set leg [expr {abs($c - $a) + abs($d - $b)}]
+        for {set u 0.0} {$u < $leg} {set u [expr {$u + 2.0}]} {
+          set t [expr {$u / $leg}]
+          set px [expr {$a + $t * ($c - $a)}]
+          set py [expr {$b + $t * ($d - $b)}]
+          if {[in_box $px $py $boxes] eq "" && [in_rows $px $py $rows]} {
+            lappend free [list [expr {$along + $u}] $px $py]
+          }
+        }
+        set along [expr {$along + $leg}]
+      }
+      set placed [expr {$first eq "" ? {} : [list $first]}]
+      set last 0.0
+      set gap 0.0
+      while {$distance - $last > $spacing} {
+        set next {}
+        foreach spot $free {
+          set at [lindex $spot 0]
+          if {$at <= $last + 1.0} {
+            continue
+          }
+          if {$at <= $last + $spacing || $next eq ""} {
+            set next $spot
+          }
+          if {$at > $last + $spacing} {
+            break
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        set gap [expr {max($gap, [lindex $next 0] - $last)}]
+        set last [lindex $next 0]
+        lappend placed [lrange $next 1 2]
+      }
+      # at least one repeater when the net is short but slow
+      if {[llength $placed] == 0 && [llength $free] > 0} {
+        set middle [lindex $free [expr {[llength $free] / 2}]]
+        set last [lindex $middle 0]
+        set gap $last
+        lappend placed [lrange $middle 1 2]
+      }
+      set gap [expr {max($gap, $distance - $last)}]
+      if {$gap < $best_gap} {
+        set best_gap $gap
+        set best $placed
+      }
+    }
+    set placed $best
+    # insert_buffer -net puts the new buffer at the driver's end: the driver drives the new net, and
+    # the loads stay on the named net. So the chain is inserted from the driver's end, each new
+    # repeater between the last one and the loads.
+    incr chained
+    set net_name [$net getName]
+    set loads_before [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    for {set i 0} {$i < [llength $placed]} {incr i} {
+      set name "eco_rep_${chained}_$i"
+      insert_buffer -buffer_cell $cell -net $net_name -location [lindex $placed $i] \
+        -buffer_name $name -net_name "${name}_net"
+      incr ::eco_repeaters
+    }
+    # The chain as built: from the driver, one repeater a net, each at its point, then the loads
+    set at [$driver getNet]
+    foreach point $placed {
+      set next [lmap iterm [$at getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $next] != 1 || [[[lindex $next 0] getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
+        utl::error FLW 998 "ECO: the chain on $net_name does not run from its driver through its repeaters."
+      }
+      set repeater [[lindex $next 0] getInst]
+      lassign [$repeater getLocation] rx ry
+      lassign $point px py
+      if {abs($rx / double($dbu) - $px) + abs($ry / double($dbu) - $py) > 2.0} {
+        utl::error FLW 998 "ECO: repeater [$repeater getName] of $net_name stands at [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}], not at its point $px $py."
+      }
+      set at [[$repeater findITerm Y] getNet]
+    }
+    set loads_after [llength [lmap iterm [$at getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads_after != $loads_before} {
+      utl::error FLW 998 "ECO: the last repeater of $net_name drives $loads_after loads, not $loads_before."
+    }
+    utl::info FLW 996 [format "ECO: %s reads %.1f ps over %.0f um: %d repeaters, longest stretch %.0f um." \
+      $net_name $worst $distance [llength $placed] $best_gap]
+  }
+  utl::info FLW 997 "ECO: $::eco_repeaters repeaters on $chained nets; $spread nets with spread loads left to repair_design."
+}
+
+# Lane pins. The lane's timing views are scalar arcs at an ideal input transition, and its own
+# sign-off drove its inputs from a BUFx2; the top's hierarchical timing does not check the slew at a
+# lane pin. A lane input whose transition at the slow corner exceeds ECO_LANE_PIN_SLEW_PS gets a
+# buffer of its own just outside the lane's edge, driving that pin alone (fifth-pass top: up to
+# 380 ps at u_lane2's scan_in, where the lane's first cell, a hold buffer, took 158 ps in flat
+# timing against 99 ps at the view's ideal transition). repair_design leaves nets that a lane
+# drives as they are (fifth-pass top: u_lane2/ldec_data[49] drove 250 um to u_merge and read
+# 812 ps there); a lane output whose net reads over ECO_LANE_OUT_SLEW_PS at a load gets a buffer
+# just outside the lane that drives the whole net, which repair_design then treats as any other.
+proc lane_pin_buffer {iterm lane_box cell name loads} {
+  lassign [lane_edge_point $iterm $lane_box] x y side
+  set location [list $x $y]
   if {$loads eq ""} {
     insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
       -buffer_name $name -net_name "${name}_net"
