@@ -73,11 +73,19 @@ flow's extraction at SS, runs/eco_top_sixth_pass.txt). Flat timing still
 meets every boundary path, since the lane's side has margin, but a slow edge
 costs the lane's first cell: on u_lane2's scan_in the hold buffer took 158 ps
 in flat timing against 99 ps at the view's ideal edge
-(runs/diagnostics_sixth_pass.txt). The ECO stage gives
+(runs/diagnostics_sixth_pass.txt). The ECO stage gave
 every lane input over 60 ps except scan_in a buffer of its own 2 um outside
-the lane (scan_in is left, since the view gives a buffer there no credit and
-those are the top's tightest functional paths); no top with those buffers
-has been judged yet. A chip team that builds its own top should hold the
+the lane in its third round, and those buffers made the wires from their
+drivers the worst slew pins of the routed top: u_lane1's stg_rd_data[0] read
+117.7 ps at the lane pin before, and its buffer's input read 691.2 ps once
+routed, over a route twice the pins' distance
+(runs/eco_top_seventh_pass.txt). The ECO stage therefore places no lane-pin
+buffers: a lane input's transition is held under the slew limit as any
+other load's, by the repeater chains and repair_design, and the stage
+reports the lane inputs' worst transition and how many read over 60 ps.
+Flat timing, which times the lanes' cells at the transitions the top
+delivers, met setup in both modes and the boundary hold without those
+buffers (runs/flat_timing_sixth_pass_pre_eco.txt). A chip team that builds its own top should hold the
 transition at each lane input to about 60 ps at SS.
 
 Check against the placed top

@@ -56,7 +56,7 @@ ci-early:
 
 # Own checks on the final netlists and layouts
 .PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock sensor-ir signoff signoff-lane signoff-top \
-        top-abstract top-abstract-selftest \
+        top-abstract top-abstract-selftest eco-selftest \
         own-checks
 
 scan-shift:
@@ -155,6 +155,31 @@ lane-pin-clock:
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
 sensor-ir:
 	$(PYTHON) scripts/sensor_pin_ir.py $(BUILD)/signoff/re_top/ir
+
+# The repeaters step's chain check (FLW-0998) on the routed lane, in a copy of its final database:
+# a dry run with a low threshold and a short spacing, so that chains of several repeaters are
+# built, must pass; the same with the chain inserted from the load end (the order that ran chains
+# backwards) must stop with FLW-0998.
+ECO_SELFTEST := $(BUILD)/eco_selftest
+ECO_SELFTEST_RUN = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(ECO_SELFTEST)/$(1) \
+  run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=eco_selftest ECO_DRY=1 ECO_STEPS=repeaters \
+  ECO_REPEATER_SLEW_PS=100 ECO_REPEATER_UM=20 ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L
+eco-selftest:
+	rm -rf $(ECO_SELFTEST)
+	for case in good bad; do \
+	  mkdir -p $(ECO_SELFTEST)/$$case/results/asap7/re_lane/base && \
+	  cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef \
+	    $(ECO_SELFTEST)/$$case/results/asap7/re_lane/base/ || exit 1; \
+	done
+	cp $(ROOT)/flow/scripts/clock_split.tcl $(ECO_SELFTEST)/
+	sed 's/^    for {set i 0} {$$i < \[llength $$placed\]} {incr i} {$$/    for {set i [expr {[llength $$placed] - 1}]} {$$i >= 0} {incr i -1} {/' \
+	  $(ROOT)/flow/scripts/eco.tcl > $(ECO_SELFTEST)/eco_load_end.tcl
+	! cmp -s $(ROOT)/flow/scripts/eco.tcl $(ECO_SELFTEST)/eco_load_end.tcl
+	$(call ECO_SELFTEST_RUN,good,$(ROOT)/flow/scripts/eco.tcl)
+	grep -h "FLW-0997" $(ECO_SELFTEST)/good/logs/asap7/re_lane/base/eco_selftest.log
+	! grep -h "FLW-0998" $(ECO_SELFTEST)/good/logs/asap7/re_lane/base/eco_selftest.log
+	! $(call ECO_SELFTEST_RUN,bad,$(ECO_SELFTEST)/eco_load_end.tcl)
+	grep -h "FLW-0998" $(ECO_SELFTEST)/bad/logs/asap7/re_lane/base/eco_selftest.log
 
 own-checks:
 	status=0; \
