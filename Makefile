@@ -23,7 +23,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/re_top/base
 LANE_VIEWS ?= $(BUILD)/re_lane/views
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
-        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage top-eco-stage lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
+        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage top-eco-stage top-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
         check ci lane-ci pictures pictures-final clean
 
 synth: lane-synth top-synth
@@ -122,6 +122,20 @@ top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
 	  $(TOP) do-finish && $(TOP) do-gds && \
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \
+	fi
+	$(MAKE) top-eco-final
+
+# The top's last ECO round, on the extraction of the first round's reroute: threshold-voltage swaps
+# alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
+# Its rows in eco.rpt begin with "final:".
+TOP_ECO_FINAL_STEPS ?= slewvt
+top-eco-final: $(LANE_VIEWS)/re_lane.lef
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
+	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "
+	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
+	  $(TOP) do-finish && $(TOP) do-gds && \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_final ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="final: "; \
 	fi
 	cat $(TOP_REPORTS)/eco.rpt
 

@@ -90,6 +90,11 @@ export ECO_LANE_PIN_SLEW_PS = 60
 export ECO_REPEATER_SLEW_PS = 240
 export ECO_REPEATER_UM = 60
 export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+# The last round (make top-eco-final, step slewvt): a signal net over 300 ps at a load at SS, 20 ps
+# inside the slew limit, gets its driver and its driver's slowest input driver on the fastest
+# threshold voltage of their footprint. The first round's reroute left one pin at 320.5 ps and 15
+# nets between 300 and 313 ps, mostly repeater stretches across a lane (runs/seventh_pass.rst).
+export ECO_SLEW_VT_PS = 300
 # The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
 export ECO_REROUTE = all

@@ -8,8 +8,8 @@
 # With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters" is the other step) chooses
-# the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
+# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters" and "slewvt" are the others)
+# chooses the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
 # is optimistic on those nets; the extracted row after the finish stage is the figure.
@@ -40,6 +40,9 @@ proc report_state {label} {
 # One row of the before-and-after table: worst setup and hold over both corners, setup TNS,
 # slew and capacitance misses
 proc table_row {table label} {
+  if {[info exists ::env(ECO_TABLE_PREFIX)]} {
+    set label "$::env(ECO_TABLE_PREFIX)$label"
+  }
   if {![file exists $table]} {
     set out [open $table w]
     puts $out [format "%-44s %10s %10s %12s %6s %6s" pass "setup ps" "hold ps" "TNS ps" slew cap]
@@ -172,6 +175,86 @@ if {"clock" in $steps} {
   }
   set swapped [swap_clock_drivers $block $::env(ECO_CLOCK_SLEW_PS)]
   utl::info FLW 970 "ECO: $swapped clock drivers on a faster threshold voltage."
+}
+# Slow signal nets at the end: a signal net whose slowest load reads over ECO_SLEW_VT_PS at the
+# slow corner on the final extraction gets its driver on the fastest threshold voltage of the same
+# footprint, and so does the driver of that driver's slowest input, whose edge the driver passes
+# on. No cell moves and no wire changes, so the extraction stays exact. This is the step of the
+# top's last ECO round (ECO_FINAL_STEPS): the repeaters and repair_design of the first round work
+# on its extraction, and the routes of the round's reroute differ from it (the top's first round
+# left u_stage2's stg_rd_data[50] at 320.5 ps against the limit of 320 ps, on a net that read
+# under 240 ps before; runs/seventh_pass.rst).
+proc fastest_vt {master} {
+  set next [faster_vt [$master getName]]
+  while {$next ne "NULL"} {
+    set master $next
+    set next [faster_vt [$master getName]]
+  }
+  return $master
+}
+proc swap_to_fastest {inst reason} {
+  set from [$inst getMaster]
+  set to [fastest_vt $from]
+  if {$to eq $from} {
+    return 0
+  }
+  $inst swapMaster $to
+  utl::info FLW 999 "ECO: $reason: [$inst getName] [$from getName] -> [$to getName]."
+  return 1
+}
+if {"slewvt" in $steps} {
+  if {![info exists ::env(ECO_SLEW_VT_PS)]} {
+    utl::error FLW 1000 "ECO: the slewvt step needs ECO_SLEW_VT_PS."
+  }
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || $pin eq "NULL"} {
+          utl::error FLW 1001 "ECO: no timing pin for [$iterm getName]."
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::env(ECO_SLEW_VT_PS)} {
+      lappend slow [list $net $driver $worst]
+    }
+  }
+  set vt_swaps 0
+  foreach entry $slow {
+    lassign $entry net driver worst
+    set inst [$driver getInst]
+    set reason [format "%s reads %.1f ps" [$net getName] $worst]
+    incr vt_swaps [swap_to_fastest $inst $reason]
+    # the driver's slowest input, whose edge it passes on
+    set input_worst 0.0
+    set input_driver NULL
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set first [[$iterm getNet] getFirstOutput]
+      if {$slew > $input_worst && $first ne "NULL"} {
+        set input_worst $slew
+        set input_driver [$first getInst]
+      }
+    }
+    if {$input_driver ne "NULL"} {
+      incr vt_swaps [swap_to_fastest $input_driver "$reason, through [$inst getName]"]
+    }
+  }
+  incr swapped $vt_swaps
+  utl::info FLW 1002 "ECO: [llength $slow] signal nets over $::env(ECO_SLEW_VT_PS) ps; $vt_swaps drivers on a faster threshold voltage."
 }
 remove_fillers
 global_route -start_incremental
