@@ -95,6 +95,10 @@ export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
 # threshold voltage of their footprint. The first round's reroute left one pin at 320.5 ps and 15
 # nets between 300 and 313 ps, mostly repeater stretches across a lane (runs/seventh_pass.rst).
 export ECO_SLEW_VT_PS = 300
+# and a clock net whose sink reads over 60 ps at SS gets a faster driver (step clockvt): a long clock
+# wire reads almost as much at typical, where the limit is 60 ps (u_tsens_if.enable_q, 63.4 ps at
+# SS in the flow's extraction and 60.6 ps at TT in sign-off's after the first round).
+export ECO_CLOCK_VT_PS = 60
 # The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
 export ECO_REROUTE = all

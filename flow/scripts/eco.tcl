@@ -8,7 +8,8 @@
 # With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters" and "slewvt" are the others)
+# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt" and "clockvt" are
+# the others)
 # chooses the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
@@ -175,6 +176,20 @@ if {"clock" in $steps} {
   }
   set swapped [swap_clock_drivers $block $::env(ECO_CLOCK_SLEW_PS)]
   utl::info FLW 970 "ECO: $swapped clock drivers on a faster threshold voltage."
+}
+# Clock pins in the last round: a clock net whose sink reads over ECO_CLOCK_VT_PS at the slow
+# corner gets its driver on the next faster threshold voltage, with no split (a split moves cells).
+# A long clock wire's slew reads almost the same at typical as at slow (the top's first round left
+# u_tsens_if.enable_q at 63.4 ps at SS and 60.6 ps at TT in sign-off's extraction, against 60 ps
+# at TT), so the last round takes a threshold near the typical limit; a cell-dominated slew reads
+# 1.46 times the typical at slow and stays far under it.
+if {"clockvt" in $steps} {
+  if {![info exists ::env(ECO_CLOCK_VT_PS)]} {
+    utl::error FLW 1003 "ECO: the clockvt step needs ECO_CLOCK_VT_PS."
+  }
+  set clock_vt [swap_clock_drivers $block $::env(ECO_CLOCK_VT_PS)]
+  incr swapped $clock_vt
+  utl::info FLW 1004 "ECO: $clock_vt clock drivers on a faster threshold voltage (a sink over $::env(ECO_CLOCK_VT_PS) ps at SS)."
 }
 # Slow signal nets at the end: a signal net whose slowest load reads over ECO_SLEW_VT_PS at the
 # slow corner on the final extraction gets its driver on the fastest threshold voltage of the same
