@@ -192,7 +192,11 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        buffers at their sinks and long tree nets split
        (runs/clock_nets_fifth_pass.txt), port skew 30 ps at SS and one
        clock pin of 7,726 over the slew limit (68.9 ps at TT), still open
-       (runs/signoff_re_top_fifth_pass.txt)
+       (runs/signoff_re_top_fifth_pass.txt); seventh pass, clean-clone build
+       after the ECO stage's two rounds: port skew passes, one clock pin of
+       7,713 at 60.158 ps at TT (u_tsens_if.enable_q, left on the far end
+       of its net by the ECO's split), still open (runs/seventh_pass.rst,
+       runs/eco_top_clean_build.txt)
    * - L3
      - Scan order and hold: chains stitched by location cross clock
        branches at every hop, so the lane took 3,532 hold buffers and the
@@ -223,7 +227,11 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        the lane's final views: runs/flat_timing_fifth_pass.txt; sixth pass,
        with the functional mode's setup check off the scan inputs (proved by
        make flat-timing): setup met in both modes at SS and FF, the top's own
-       hold -1.9 ps at FF still open (runs/flat_timing_sixth_pass_pre_eco.txt)
+       hold -1.9 ps at FF still open (runs/flat_timing_sixth_pass_pre_eco.txt);
+       seventh pass, clean-clone build after the ECO stage: setup met in
+       both modes, the top's own hold met, boundary hold -2.4 ps at FF on 8
+       endpoints into u_lane2's lfin_data, still open
+       (runs/flat_timing_seventh_pass.txt)
    * - L5
      - Electrical: repair after global routing was skipped at the top, which
        left 242 slew pins and 10 capacitance misses, and the ECO stage had
@@ -245,7 +253,12 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        but its repair had taken the kit's delay cells as repeaters (79 slew
        pins after round 1, setup -595 ps after round 2); fixed, round 3
        reads hold +6.0 ps and 24 slew pins by the flow's extraction, not
-       judged by sign-off (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt)
+       judged by sign-off (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt);
+       seventh pass: repeater chains at least every 60 um on the nets over
+       240 ps (159 on 81 nets) and, in a last round, faster threshold
+       voltages on the drivers of nets over 300 ps; sign-off's electrical
+       and slack checks pass on the clean-clone build (setup +29.8 ps, hold
+       +6.5 ps; runs/seventh_pass.rst, runs/eco_top_clean_build.txt)
    * - L6
      - IR: the M8/M9 grid of 2 um straps every 10.8 um was never measured.
      - moderate
@@ -256,7 +269,9 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        (runs/signoff_re_top_fourth_pass_partial.txt, runs/ir_trial_fifth_pass.txt);
        fifth pass, whole run: 1.58% (VDD) and 1.66% (VSS) at u_lane2, pass
        (runs/signoff_re_top_fifth_pass.txt; the IR check alone on the same
-       layout read 1.03% and 0.99%, runs/signoff_re_top_fifth_pass_partial.txt)
+       layout read 1.03% and 0.99%, runs/signoff_re_top_fifth_pass_partial.txt);
+       seventh pass, clean-clone build: 1.58% and 1.66%, pass
+       (runs/signoff_re_top_seventh_pass.txt)
    * - L7
      - One lane line SRAM clocked 138 ps before the earliest register, the
        six spread over 181 ps.

@@ -85,7 +85,10 @@ other load's, by the repeater chains and repair_design, and the stage
 reports the lane inputs' worst transition and how many read over 60 ps.
 Flat timing, which times the lanes' cells at the transitions the top
 delivers, met setup in both modes and the boundary hold without those
-buffers (runs/flat_timing_sixth_pass_pre_eco.txt). A chip team that builds its own top should hold the
+buffers (runs/flat_timing_sixth_pass_pre_eco.txt). On the clean-clone
+top of the seventh pass the ECO stage reads the lane inputs' worst
+transition at 384.9 ps before it and 278.4 ps after its last round, with
+113 of them over 60 ps (runs/eco_top_clean_build.txt). A chip team that builds its own top should hold the
 transition at each lane input to about 60 ps at SS.
 
 Check against the placed top

@@ -402,12 +402,62 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, 0 in sign-off's check, deck clean
      - 5,180
      - sixth_pass.rst, signoff_re_top_sixth_pass.txt
+   * - the fifth pass's top before the ECO, ECO round 4 (repeater chains, inserted from the load end), 14 threads
+     - re_top
+     - routed and finished, set aside (chains ran backwards)
+     - -1,859.5
+     -
+     - +2.6
+     -
+     - 0 from the router; 73 slew and 1 capacitance misses
+     -
+     - eco_top_seventh_pass.txt
+   * - lane from a clean clone, commit 593c468, THREADS=14 (stages checksum-equal to the fourth pass's), after its ECO stage (591 nets)
+     - re_lane
+     - signed off (whole run PASS, release run PASS)
+     - +26.3
+     - 0
+     - +9.6
+     -
+     - 0
+     - 8,118
+     - seventh_pass.rst, signoff_re_lane_seventh_pass.txt
+   * - top from a clean clone, commit 593c468, THREADS=14, routed and finished before its ECO stage
+     - re_top
+     - routed (flow's extraction)
+     - +22.6
+     - 0
+     - -7.5
+     - 0
+     - 0 from the router; 22 slew pins
+     -
+     - seventh_pass.rst, eco_top_clean_build.txt
+   * - the same top, ECO first round (159 repeaters on 81 nets, 107 hold buffers, every net routed again)
+     - re_top
+     - routed and finished; sign-off partial: 1 slew pin (320.5 ps), 1 clock pin (60.59 ps at TT)
+     - +22.0
+     - 0
+     - +5.2
+     -
+     - 0 from the router
+     -
+     - seventh_pass.rst, eco_top_clean_build.txt
+   * - the same top, ECO last round (threshold-voltage swaps on 38 drivers, commit f46b100; whole sign-off run)
+     - re_top
+     - routed, SIGNOFF OPEN (clocks: one pin at 60.158 ps at TT)
+     - +29.8
+     - 0
+     - +6.5 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 5,202
+     - seventh_pass.rst, signoff_re_top_seventh_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``).
-re_lane_final.png is the signed-off lane of the fourth pass and
-re_top_final.png the fifth pass's routed top (flow of commit 5ecad1d), and
+re_lane_final.png is the signed-off lane of the clean-clone build
+(seventh pass) and re_top_final.png that build's top after its ECO stage, and
 re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit
 c67a348 (the whole sensor column and the rows under the notch blocked),
 written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from

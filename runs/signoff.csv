@@ -1,28 +1,28 @@
 name,figure,value
 re_lane,bench_cycles_per_mb,375
-re_lane,cell_area_um2,8117.31
+re_lane,cell_area_um2,8117.58
 re_lane,core_area_um2,16912.8
 re_lane,die_area_um2,17489
 re_lane,excepted_endpoints,0
 re_lane,exceptions,2
-re_lane,hold_slack_ns,0.009245
+re_lane,hold_slack_ns,0.009649
 re_lane,period_ns,1.111
-re_lane,power_mw,30.7662
-re_lane,setup_slack_ns,0.025803
+re_lane,power_mw,30.7663
+re_lane,setup_slack_ns,0.026311
 re_lane,synth_cells,58544
 re_lane,timed_endpoints,32776
-re_lane,wire_length_um,346971
+re_lane,wire_length_um,346924
 re_top,bench_cycles_per_mb,375
-re_top,cell_area_um2,5179.94
+re_top,cell_area_um2,5201.71
 re_top,core_area_um2,138885
 re_top,die_area_um2,140598
 re_top,excepted_endpoints,868
 re_top,exceptions,17
-re_top,hold_slack_ns,-0.001908
+re_top,hold_slack_ns,0.006499
 re_top,max_delays_ns,54.444
 re_top,period_ns,1.111
-re_top,power_mw,165.818
-re_top,setup_slack_ns,0.046512
+re_top,power_mw,165.909
+re_top,setup_slack_ns,0.029783
 re_top,synth_cells,22425
-re_top,timed_endpoints,33141
-re_top,wire_length_um,379072
+re_top,timed_endpoints,33115
+re_top,wire_length_um,380142

@@ -10,57 +10,66 @@ the lane commits its states and neighbour data. The design is four hardened
 lane partitions (`re_lane`) and a top (`re_top`) with 32 SRAMs and a thermal
 sensor macro, in ASAP7 at 900 MHz.
 
-![re_top after routing, fifth pass](runs/re_top_final.png)
+![re_top after its ECO stage, seventh pass](runs/re_top_final.png)
 
-**Status: the lane is signed off; the top is not.** The lane's whole
-sign-off run says SIGNOFF PASS with 28 checks, and its release run with the
-release bars SIGNOFF PASS with 29 (layout of the fourth pass, flow of commit
-85b22e6; runs/signoff_re_lane_fifth_pass.txt, runs/signoff_re_lane_release.txt).
-The top was rebuilt on the lane's final views with the flow of commit
-5ecad1d (runs/fifth_pass.rst). Its whole sign-off run with the sixth pass's
-constraints says SIGNOFF OPEN: 26 checks pass, among them DRC, routing,
-LVS, IR, the gate-level bench, equivalence and mutants, and three stay open
-(hold -1.9 ps at FF on 4 endpoints, 18 slew pins up to 812 ps, one clock
-pin at 68.9 ps against 60 ps at TT) (runs/signoff_re_top_sixth_pass.txt).
-The ECO stage that repairs them now routes clean, by routing the whole top
-again from the guides after every incremental attempt had stopped on
-DRT-1231, but its two rounds made the top worse, because its repair took the
-kit's delay cells as repeaters. With that fixed, a third round repairs hold
-(+6.0 ps) but leaves 24 slew pins by the flow's extraction, and sign-off has
-not judged it, so the signed figures are those of the routed top before the
-ECO stage (runs/sixth_pass.rst, runs/eco_top_sixth_pass.txt).
-`signoff/pending` lists every open item with its figure and cause.
-`runs/sixth_pass.rst` and the earlier records tell the history, and
+**Status: the lane is signed off; the top is not: one sign-off item and one own check stay open.**
+Both levels were built from a clean clone of the repository with the build
+steps of `make signoff` at 14 threads (runs/seventh_pass.rst). The lane's
+whole sign-off run says SIGNOFF PASS with 28 checks, and its release run
+SIGNOFF PASS with 29 (runs/signoff_re_lane_seventh_pass.txt,
+runs/signoff_re_lane_release_seventh_pass.txt); its stages up to fill
+repeat the fourth pass's lane checksum for checksum. The top's whole
+sign-off run says SIGNOFF OPEN: 28 checks pass, slack (setup +29.8 ps,
+hold +6.5 ps), electrical (no slew or capacitance pin), DRC, routing, LVS,
+IR, the gate-level bench, equivalence and mutants among them, and the
+clocks check stays open on one clock pin of 7,713, u_tsens_if.enable_q at
+60.158 ps against 60 ps at TT (runs/signoff_re_top_seventh_pass.txt). The
+ECO stage that got it there builds repeater chains on the slow nets,
+repairs hold, routes the whole top again, and then swaps threshold voltages
+on the final extraction (runs/eco_top_clean_build.txt). The open pin is the
+far end of a clock wire that the ECO's split left long; no threshold-voltage
+swap reaches 60 ps there, and the fix, a split that gives a far sink a
+driver of its own, needs another reroute of the top and has not been run.
+Flat timing of the same layouts meets setup in both modes and every hold
+but 8 boundary endpoints at FF, which miss by up to 2.4 ps from u_fin to
+u_lane2's lfin_data pins, paths that the top's own timing reads as met
+against the lane's fast view (runs/flat_timing_seventh_pass.txt).
+`signoff/pending` lists both open items with their figures and causes.
+`runs/seventh_pass.rst` and the earlier records tell the history, and
 `runs/README.rst` has the run table. The figures below name their runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +25.8 ps (pass); top +46.5 ps (pass; +19.4 ps on a scan input before the functional mode took the setup check off those paths) | lane whole run, fourth pass (runs/signoff_re_lane_fifth_pass.txt); top whole run, sixth pass (runs/signoff_re_top_sixth_pass.txt) |
-| Hold at FF and SS, routed | met | lane +9.2 ps at FF (pass), 1,025 hold buffers; top +5.4 ps at SS, -1.9 ps at FF on 4 endpoints (open), 2,849 hold buffers (fourth pass 3,866) | lane whole run; top whole run, sixth pass (runs/signoff_re_top_sixth_pass.txt); runs/fifth_pass.rst |
-| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane: 52.2 ps, port skew 11.2 ps (pass); top: port skew 30.2 ps at SS (pass), 1 of 7,726 clock pins over, 68.9 ps (open; fourth pass 2,885 pins, 164.7 ps) | lane whole run; top whole run, sixth pass; runs/clock_nets_fifth_pass.txt |
-| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top 18 slew pins at SS, worst 812 ps (open), no capacitance miss | lane whole run; top whole run, sixth pass |
-| Routing and DRC | no router violation, clean deck | lane clean; top clean (0 router violations, 0 in sign-off's routing check, deck clean on 292 windows) | lane whole run; top whole run, sixth pass |
+| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +26.3 ps (pass); top +29.8 ps (pass) | lane whole run (runs/signoff_re_lane_seventh_pass.txt); top whole run (runs/signoff_re_top_seventh_pass.txt), both of the seventh pass |
+| Hold at FF and SS, routed | met | lane +9.6 ps at FF (pass); top +6.5 ps at FF, +18.5 ps at SS (pass); top hold buffers 2,575 at the tree, 213 at global route, 107 in the ECO stage | both whole runs; runs/eco_top_clean_build.txt |
+| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane: 52.4 ps, port skew 11.4 ps at SS (pass); top: port skew 33.1 ps at SS (pass), 1 of 7,713 clock pins over, 60.158 ps (open) | both whole runs |
+| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top pass (worst slew 309.2 ps at SS, no capacitance miss) | both whole runs |
+| Routing and DRC | no router violation, clean deck | lane clean (deck on 39 windows); top clean (0 router violations, 0 in sign-off's routing check, deck clean on 292 windows) | both whole runs |
 | LVS | clean | lane clean; top clean | both whole runs |
-| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 1.58% (VDD), 1.66% (VSS) at u_lane2 (pass; fourth pass 3.04%) | lane whole run; top whole run, sixth pass |
-| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | make sensor-ir on the top's whole run, sixth pass (runs/own_checks_sixth_pass.txt) |
-| Power, lane workload | report | lane 30.77 mW; top 165.8 mW with four lanes | lane whole run; top whole run, sixth pass |
+| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 1.58% (VDD), 1.66% (VSS) at u_lane2 (pass) | both whole runs |
+| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | make sensor-ir on the top's whole run (runs/own_checks_seventh_pass.txt) |
+| Power, lane workload | report | lane 30.77 mW; top 165.9 mW with four lanes | both whole runs |
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | both whole runs |
 | Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | both whole runs |
-| Gate-level bench | every run passes | lane 8 of 8 items; top 24 of 24 (fifth-pass layout, sixth-pass run) | both whole runs |
+| Gate-level bench | every run passes | lane 8 of 8 items; top 24 of 24 | both whole runs |
 | Equivalence, RTL against netlist | proved | pass at both levels | both whole runs |
 | Crossings, structure | pass | pass at both levels with listed entries | both whole runs |
 | Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | both whole runs |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | both whole runs; doc/verification.rst |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | both whole runs; doc/verification.rst |
 | Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane whole run |
-| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_sixth_pass.txt) |
-| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final, fifth-pass top (runs/own_checks_sixth_pass.txt) |
-| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.7% | make check-final (runs/own_checks_sixth_pass.txt) |
-| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final, fifth-pass top (runs/own_checks_sixth_pass.txt) |
-| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | make scan-shift on the fifth-pass final netlists (runs/own_checks_sixth_pass.txt) |
-| Four-state reset | no control output unknown | pass | make reset-x (runs/own_checks_sixth_pass.txt) |
-| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +27.6 ps at SS; -80.0 ps on scan inputs in the fifth pass, before the functional mode took the setup check off them, with the proof in make flat-timing); boundary hold +21.4 ps at SS and +0.2 ps at FF; hold inside each lane as alone; the top's own hold -1.9 ps at FF (open) | make flat-timing on the layouts that sign-off judged (runs/own_checks_sixth_pass.txt, runs/flat_timing_sixth_pass.txt) |
+| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_seventh_pass.txt) |
+| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final (runs/own_checks_seventh_pass.txt) |
+| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.8% | make check-final (runs/own_checks_seventh_pass.txt) |
+| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final (runs/own_checks_seventh_pass.txt) |
+| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | make scan-shift on the final netlists (runs/own_checks_seventh_pass.txt) |
+| Four-state reset | no control output unknown | pass | make reset-x (runs/own_checks_seventh_pass.txt) |
+| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +15.0 ps at SS, with the proof of the functional mode's scan-input exception); hold inside each lane as alone (+9.7 ps at FF); the top's own hold +18.5 ps at SS; boundary hold +25.8 ps at SS and -2.4 ps at FF on 8 endpoints, u_fin to u_lane2's lfin_data (open) | make flat-timing on the layouts that sign-off judged (runs/own_checks_seventh_pass.txt, runs/flat_timing_seventh_pass.txt) |
+
+All figures in this table come from the clean-clone build of the seventh
+pass: the flow at commit 593c468 with the top's last ECO round of commit
+f46b100, judged with the pending rows of commit 57b6f7f.
 
 The first plan's sizes were 52,000 ASAP7 cells per lane and 28,000 for the
 top, the requirements' 26,000 and 14,000 at about two ASAP7 cells per generic
@@ -73,25 +82,22 @@ lane's size by only 1.4% each (runs/first_synthesis.rst).
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. It hands off the lane,
-signed off, and the top from its best routed database, which is not signed
-off: three items stay open (signoff/pending). That database
-is the fifth pass's routed top before its ECO stage; its finish stage, run
-again from the same routed database in this pass, gives a database of the
-same checksum. `make signoff` from a clean checkout of this commit rebuilds
-both levels with the flows of the runs named above, and then runs the top's
-ECO stage, which differs from the one that made any judged layout: it
-routes the whole top again and frees the delay cells for the hold repair
-alone. What sign-off then says of the top has not been seen; where the ECO
-stage fails, sign-off judges the finished top before it. A rebuild from a
-clean checkout has not been run to confirm the figures. The release runs
-(`signoff run --release`) are recorded in runs/signoff_re_lane_release.txt
-(SIGNOFF PASS, 29 checks) and runs/signoff_re_top_release_sixth_pass.txt
-(SIGNOFF FAIL on the database that the top's whole run judged: 27 checks
-pass, and slack, clocks and electrical fail, since the release bars allow no
-open item). The CI run on a
-clean clone of this pass is recorded in runs/ci_sixth_pass.txt. `make
-handoff` writes the views of both levels and the sensor with their manifest
-(runs/handoff_manifest_sixth_pass.txt).
+signed off, and the top from its best routed database, the clean-clone
+build of the seventh pass, which is not signed off: one clock pin stays
+open (signoff/pending). `make signoff` at this commit runs the same build
+steps as that build: the flow of every stage is unchanged since it, and the
+top's ECO stage now calls its last round itself (make top-eco-final), which
+the build ran as a step of its own after the first round. `make signoff`
+has not been run as one command from a clean checkout; its steps were run
+from a clean clone, in its order, except that the lane's sign-off run went
+beside the top's build, which reads none of its output
+(runs/seventh_pass.rst). The release runs (`signoff run --release`) say
+SIGNOFF PASS for the lane with 29 checks
+(runs/signoff_re_lane_release_seventh_pass.txt) and SIGNOFF FAIL with 29 checks passing and clocks failing, since the release bars allow no open item, for the top
+(runs/signoff_re_top_release_seventh_pass.txt). The CI run on a clean clone
+is recorded in runs/ci_seventh_pass.txt. `make handoff` writes the views of
+both levels and the sensor with their manifest
+(runs/handoff_manifest_seventh_pass.txt).
 
 ## RTL freeze
 
@@ -115,6 +121,7 @@ input, and the case is named with it.
 | clock insertion delay and skew per level | `make clock-report` | tests/cases/own_clock_bad.tcl |
 | drop at the sensor's supply pins | `make sensor-ir` | tests/cases/own_sensor_ir/bad |
 | commit latency at every lane, u_lane3 included | bench run `commit` | `+commit_cycles=7` |
+| the ECO stage's repeater chains run from the driver through each repeater to the loads (FLW-0998) | `make eco-selftest` (dry runs on a copy of the routed lane) | the chains inserted from the load end (runs/eco_top_seventh_pass.txt) |
 
 ## Layout of the repository
 
@@ -151,7 +158,7 @@ Verilog 13, KLayout and Python 3.11.
 | `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views, one session a corner |
 | `make lane-do STAGES=...`, `make top-do STAGES=...` | rerun stages from their saved inputs (LANE_WORK, TOP_WORK: another build folder) |
 | `make check` | floorplan and scan targets on the placed databases |
-| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level: repair with the final extraction (lane pins buffered at the top, slow clock nets split), route again in sessions of their own (the top: every net, from the guides), finish again; table in reports/.../eco.rpt |
+| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level: repair with the final extraction (at the top: repeater chains on slow nets, slow clock nets split), route again in sessions of their own (the top: every net, from the guides), finish again; at the top a last round, `make top-eco-final`, of threshold-voltage swaps alone on the new extraction; table in reports/.../eco.rpt |
 | `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins (`make top-abstract-selftest` moves one pin and expects the stop) |
 | `make clock-nets`, `make lane-pin-clock` | the top's slowest clock nets at SS (CLOCK_STAGE=4_cts for the tree stage); the clock at each lane pin at SS and FF |
 | `make handoff` | the hand-off views of both levels and the sensor into build/handoff, with MANIFEST.csv |
