@@ -259,7 +259,7 @@ dropping no final decision went unseen because the lane's runs sent none
 that must be dropped; runs pslice, bslice and rare now mix wrong tags,
 unfit outcomes and a repeated decision into the stream and check
 FIN_DROPS (13 expected in pslice, the mutant counts 9). Both tests were
-seen to fail with the mutant planted by hand (tests/cases/mutants) and to
+seen to fail with the mutant planted in the RTL (tests/cases/mutants) and to
 pass without it (runs/mutant_tests_fourth_pass.txt).
 
 The lane's whole run with the new bench (commit 6b86c3d plus the fifth
@@ -271,12 +271,20 @@ reads that register as ``s0_walk``. It is not a lost test. The partial run
 with the bench of commit ed1e6db drew the same mutant, number 15, and its
 model checker proved it equivalent. In the whole run, and again in a run of
 the mutant check alone, the model checker ended without a verdict, so the
-mutant was counted as a survivor. Planted by hand
+mutant was counted as a survivor. Planted in the RTL
 (tests/cases/mutants/walk_part2_match_stuck0.diff), it passes all four lane
 runs with the bench of this commit and with the bench before ed1e6db
 (runs/mutant_tests_fifth_pass.txt).
 
 The other four change no output, by the same kind of argument as above.
+
+The lane's whole run of the seventh pass (the clean-clone build,
+runs/signoff_re_lane_seventh_pass.txt) caught 28 of 30 and 19 of 20,
+beside 2 and 1 mutants proved equivalent, which do not count; the
+survivors are numbers 29 and 30 of the full draw and 105 of the control
+draw, not traced further in this pass. The top's whole run
+of that pass caught 26 of 30 and 18 of 20
+(runs/signoff_re_top_seventh_pass.txt).
 
 .. list-table::
    :header-rows: 1
