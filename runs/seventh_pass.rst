@@ -27,7 +27,7 @@ runs/fourth_pass_trials.txt. Detailed routing took 32.7 minutes at 14
 threads. The ECO stage (flow/scripts/eco.tcl with the lane's steps) found
 4 slew violations and 22 hold endpoints on the final extraction, added 4
 buffers and 22 hold buffers, and routed 591 nets again (5 iterations, 0
-violations):
+violations; runs/diagnostics_seventh_pass.txt, section 1):
 
 .. code-block:: text
 
@@ -75,7 +75,8 @@ load in the south strip) read under 240 ps before the reroute, so the
 repeaters step did not take it, and its new route was slower. The clock
 pin is the far end of a 17.4 fF wire: the split cut the sens_clk net in
 two along its longer side and left enable_q, 98 um from the five capture
-flops, on their half, driven from beside them.
+flops, on their half, driven from beside them
+(runs/diagnostics_seventh_pass.txt, sections 2 and 3).
 
 ECO stage, last round (make top-eco-final, which top-eco-stage now calls).
 It moves no cell and changes no wire, so the extraction stays exact: every
@@ -88,7 +89,8 @@ capacitance pin (eco.rpt). Sign-off on slack, clocks and electrical then
 passes slack and electrical, and reads the clock pin at 60.158 ps at TT.
 No threshold-voltage swap reaches 60 ps there: on the flow's extraction at
 SS the pin reads 62.44 ps, 62.34 ps with the flop on RVT, and 62.32 ps
-with its driver's driver on SLVT as well, about 60.04 ps at TT. The fix is
+with its driver's driver on SLVT as well, about 60.04 ps at TT
+(runs/diagnostics_seventh_pass.txt, section 4). The fix is
 a split that gives a far sink a driver of its own, in the first round,
 which needs its reroute (45 minutes) and was not run in this pass.
 
