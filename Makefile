@@ -103,10 +103,24 @@ define eco_route
 	  done; \
 	fi
 endef
+# Every ECO stage starts from the routed level that the flow made: the first run keeps a copy of it
+# (5_route_eco_base.odb), and a later run on the same route puts it back and finishes it again, so
+# that running the stage twice gives one ECO, not a second one on top of the first. A new route
+# (5_3_fillcell.odb newer than the copy) makes a new copy.
+define eco_base
+	if [ -f $(2)/5_route_eco_base.odb ] && [ ! $(2)/5_3_fillcell.odb -nt $(2)/5_route_eco_base.odb ]; then \
+	  echo "ECO: starting again from 5_route_eco_base.odb"; \
+	  cp $(2)/5_route_eco_base.odb $(2)/5_route.odb && cp $(2)/5_route_eco_base.sdc $(2)/5_route.sdc && \
+	  $(1) do-finish && $(1) do-gds; \
+	else \
+	  cp $(2)/5_route.odb $(2)/5_route_eco_base.odb && cp $(2)/5_route.sdc $(2)/5_route_eco_base.sdc; \
+	fi
+endef
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/re_lane/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/re_top/base
 lane-eco-stage:
 	rm -f $(LANE_REPORTS)/eco.rpt $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
+	$(call eco_base,$(LANE),$(LANE_RESULTS))
 	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call eco_route,$(LANE),$(LANE_RESULTS))
 	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
@@ -117,6 +131,7 @@ lane-eco-stage:
 
 top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 	rm -f $(TOP_REPORTS)/eco.rpt $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
+	$(call eco_base,$(TOP),$(TOP_RESULTS))
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call eco_route,$(TOP),$(TOP_RESULTS))
 	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
@@ -128,7 +143,7 @@ top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 # The top's last ECO round, on the extraction of the first round's reroute: threshold-voltage swaps
 # alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
 # Its rows in eco.rpt begin with "final:".
-TOP_ECO_FINAL_STEPS ?= slewvt clockvt
+TOP_ECO_FINAL_STEPS ?= slewvt clockvt lanehold
 top-eco-final: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
 	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "

@@ -99,6 +99,13 @@ export ECO_SLEW_VT_PS = 300
 # wire reads almost as much at typical, where the limit is 60 ps (u_tsens_if.enable_q, 63.4 ps at
 # SS in the flow's extraction and 60.6 ps at TT in sign-off's after the first round).
 export ECO_CLOCK_VT_PS = 60
+# and a lane input under 15 ps of hold at FF against the lane's fast view gets its launching flop on
+# a slower threshold voltage (step lanehold), unless that flop's output has under 50 ps of setup
+# slack: flat timing read boundary hold 10.9 to 11.4 ps worse than the top's own timing at u_lane2's
+# and u_lane1's lfin_data (seventh pass, runs/flat_timing_seventh_pass.txt), and L to R on the
+# launching SDFHx1 gave those pins 6.3 to 6.9 ps (runs/diagnostics_eighth_pass.txt).
+export ECO_LANE_HOLD_PS = 15
+export ECO_LANE_HOLD_SETUP_PS = 50
 # The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
 export ECO_REROUTE = all

@@ -11,9 +11,12 @@ proc clock_centroid {iterms} {
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
-# The loads are sorted along the net's longer side and the far half moves to a clone of the
-# driver, named with the suffix; each half's driver then stands at that half's centre.
-proc clock_split_net {net loads suffix} {
+# The loads are sorted along the net's longer side and the far part moves to a clone of the
+# driver, named with the suffix; each part's driver then stands at that part's centre. The cut
+# falls at the median (cut median), or where the longer of the two parts is shortest along that
+# side (cut span), so that a sink far from the others gets a driver of its own rather than the far
+# end of a long wire.
+proc clock_split_net {net loads suffix {cut median}} {
   set block [ord::get_db_block]
   set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
@@ -22,6 +25,21 @@ proc clock_split_net {net loads suffix} {
   set sorted [lsort -command [list apply {{axis a b} {
     expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
   set half [expr {[llength $sorted] / 2}]
+  if {$cut eq "span"} {
+    set at [lmap iterm $sorted {lindex [$iterm getAvgXY] $axis}]
+    set best_span {}
+    for {set k 1} {$k < [llength $at]} {incr k} {
+      set longer [expr {max([lindex $at [expr {$k - 1}]] - [lindex $at 0], [lindex $at end] - [lindex $at $k])}]
+      # ties go to the cut nearest the median
+      if {$best_span eq "" || $longer < $best_span ||
+          ($longer == $best_span && abs($k - [llength $at] / 2) < abs($half - [llength $at] / 2))} {
+        set best_span $longer
+        set half $k
+      }
+    }
+  } elseif {$cut ne "median"} {
+    utl::error FLW 1005 "clock_split_net: cut must be median or span, not $cut."
+  }
   set first [lrange $sorted 0 [expr {$half - 1}]]
   set second [lrange $sorted $half end]
 

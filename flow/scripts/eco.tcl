@@ -8,8 +8,8 @@
 # With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt" and "clockvt" are
-# the others)
+# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt", "clockvt" and
+# "lanehold" are the others)
 # chooses the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
@@ -74,24 +74,42 @@ proc snapshot {block} {
   return $state
 }
 
-# Worst transition at a lane input and the number of lane inputs over the limit
-proc lane_input_slews {lane_master limit} {
-  set worst 0.0
-  set over 0
+# A timing property of a placed pin (slew_max, slack_min, ...); a pin that the timer does not know
+# stops the stage
+proc pin_value {iterm property} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "" || $pin eq "NULL"} {
+    utl::error FLW 972 "ECO: no timing pin for [$iterm getName]."
+  }
+  return [get_property $pin $property]
+}
+
+# The signal inputs of every lane
+proc lane_inputs {lane_master} {
+  set inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $lane_master} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
-        continue
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        lappend inputs $iterm
       }
-      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > $limit} {
-        incr over
-      }
+    }
+  }
+  return $inputs
+}
+
+# Worst transition at a lane input and the number of lane inputs over the limit
+proc lane_input_slews {lane_master limit} {
+  set worst 0.0
+  set over 0
+  foreach iterm [lane_inputs $lane_master] {
+    set slew [pin_value $iterm slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
     }
   }
   return [list $worst $over]
@@ -136,11 +154,7 @@ proc swap_clock_drivers {block limit_ps} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
-        set pin [sta::find_pin [$iterm getName]]
-        if {$pin eq "" || $pin eq "NULL"} {
-          utl::error FLW 972 "ECO: no timing pin for [$iterm getName]."
-        }
-        set slew [get_property $pin slew_max]
+        set slew [pin_value $iterm slew_max]
         if {$slew > $worst} {
           set worst $slew
         }
@@ -233,11 +247,7 @@ if {"slewvt" in $steps} {
     set worst 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set pin [sta::find_pin [$iterm getName]]
-        if {$pin eq "" || $pin eq "NULL"} {
-          utl::error FLW 1001 "ECO: no timing pin for [$iterm getName]."
-        }
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set worst [expr {max($worst, [pin_value $iterm slew_max])}]
       }
     }
     if {$worst > $::env(ECO_SLEW_VT_PS)} {
@@ -257,7 +267,7 @@ if {"slewvt" in $steps} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
         continue
       }
-      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set slew [pin_value $iterm slew_max]
       set first [[$iterm getNet] getFirstOutput]
       if {$slew > $input_worst && $first ne "NULL"} {
         set input_worst $slew
@@ -271,6 +281,88 @@ if {"slewvt" in $steps} {
   incr swapped $vt_swaps
   utl::info FLW 1002 "ECO: [llength $slow] signal nets over $::env(ECO_SLEW_VT_PS) ps; $vt_swaps drivers on a faster threshold voltage."
 }
+# Boundary hold in the last round: a lane input whose hold slack at the fast corner reads under
+# ECO_LANE_HOLD_PS against the lane's fast view gets the flop that launches its worst hold path on
+# the next slower threshold voltage (SL to L, L to R). Flat timing of the seventh pass read hold at
+# the lane inputs 10.9 to 11.4 ps worse than the top's timing against the lane's view did (u_lane2
+# and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat), since the view times the lane's
+# clock tree at an ideal transition at its clock pin; the margin covers that gap. The flop keeps
+# its place and its wires; one whose output reads under ECO_LANE_HOLD_SETUP_PS of setup slack is
+# left as it is and named.
+proc slower_vt {master_name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[regsub "_ASAP7_75t${from}\$" $master_name "_ASAP7_75t$to" slower]} {
+      return [[ord::get_db] findMaster $slower]
+    }
+  }
+  return NULL
+}
+if {"lanehold" in $steps} {
+  foreach name {ECO_LANE_HOLD_PS ECO_LANE_HOLD_SETUP_PS} {
+    if {![info exists ::env($name)]} {
+      utl::error FLW 1006 "ECO: the lanehold step needs $name."
+    }
+  }
+  set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
+  set short {}
+  foreach iterm [lane_inputs $lane_master] {
+    set slack [pin_value $iterm slack_min]
+    if {$slack < $::env(ECO_LANE_HOLD_PS)} {
+      lappend short [list [sta::find_pin [$iterm getName]] [$iterm getName] $slack]
+    }
+  }
+  set launch [dict create]
+  foreach entry $short {
+    lassign $entry pin name slack
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      utl::error FLW 1008 "ECO: no hold path to $name."
+    }
+    # the path starts at a flop's output: a cell, not a lane, with an input on a clock net; a port
+    # is no flop
+    set start_pin [get_property $path_end startpoint]
+    set iterm NULL
+    catch {set iterm [sta::sta_to_db_pin $start_pin]}
+    set clocked 0
+    if {$iterm ne "NULL" && $iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+    }
+    if {!$clocked} {
+      utl::warn FLW 1009 [format "ECO: lane input %s reads %.2f ps of hold; its path starts at no flop, left as it is." $name $slack]
+      continue
+    }
+    dict lappend launch [[$iterm getInst] getName] [format "%s %.2f" $name $slack]
+  }
+  set lane_hold 0
+  dict for {start inputs} $launch {
+    set inst [$block findInst $start]
+    set from [[$inst getMaster] getName]
+    set to [slower_vt $from]
+    set setup 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set setup [expr {min($setup, [pin_value $iterm slack_max])}]
+      }
+    }
+    if {$to eq "NULL" || $setup < $::env(ECO_LANE_HOLD_SETUP_PS)} {
+      utl::warn FLW 1010 [format "ECO: %s launches lane inputs short of hold (%s); left as %s (setup slack %.1f ps)." $start [join $inputs ", "] $from $setup]
+      continue
+    }
+    $inst swapMaster $to
+    incr lane_hold
+    utl::info FLW 1011 [format "ECO: %s -> %s, launching %s." $start [$to getName] [join $inputs ", "]]
+  }
+  foreach entry $short {
+    lassign $entry pin name slack
+    utl::info FLW 1012 [format "ECO: lane input %s: hold %.2f -> %.2f ps at the top." $name $slack [get_property $pin slack_min]]
+  }
+  incr swapped $lane_hold
+  utl::info FLW 1013 "ECO: [llength $short] lane inputs under $::env(ECO_LANE_HOLD_PS) ps of hold; $lane_hold launching flops on a slower threshold voltage."
+}
 remove_fillers
 global_route -start_incremental
 set before [snapshot $block]
@@ -280,9 +372,12 @@ foreach inst [$block getInsts] {
 }
 
 # A clock net that drives sinks and reads over ECO_CLOCK_SPLIT_PS at a sink at the slow corner is
-# split along its longer side: the driver is cloned, and each half's driver stands at its centre.
+# split along its longer side: the driver is cloned, and each part's driver stands at its centre.
 # On a long net the wire sets the slew, so the typical corner reads almost as much as the slow one
-# (u_tsens_if.enable_q: 72.2 ps at SS in the flow's extraction, 68.9 ps at TT in sign-off's).
+# (u_tsens_if.enable_q: 72.2 ps at SS in the flow's extraction, 68.9 ps at TT in sign-off's). The
+# cut falls where the longer part is shortest (clock_split.tcl, cut span): a cut at the median put
+# u_tsens_if.enable_q with five capture flops 98 um away, and it read 60.158 ps at TT after the
+# split (seventh pass); with the span cut such a sink gets a driver of its own.
 source [file join [file dirname [info script]] clock_split.tcl]
 set ::eco_moved {}
 set split 0
@@ -303,13 +398,13 @@ if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
       }
       lappend loads $iterm
       if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+        set worst [expr {max($worst, [pin_value $iterm slew_max])}]
       }
     }
     if {[llength $loads] < 2 || $worst <= $::env(ECO_CLOCK_SPLIT_PS)} {
       continue
     }
-    lassign [clock_split_net $net $loads "_eco_split"] original first second
+    lassign [clock_split_net $net $loads "_eco_split" span] original first second
     lappend ::eco_moved [$original getName]
     utl::info FLW 973 [format "ECO: clock net %s reaches %.1f ps at a sink: split, %d and %d loads." \
       [$net getName] $worst $first $second]
@@ -447,11 +542,7 @@ if {"repeaters" in $steps} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set pin [sta::find_pin [$iterm getName]]
-        if {$pin eq "" || $pin eq "NULL"} {
-          utl::error FLW 993 "ECO: no timing pin for [$iterm getName]."
-        }
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set worst [expr {max($worst, [pin_value $iterm slew_max])}]
         lassign [$iterm getAvgXY] found x y
         lappend loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
@@ -646,11 +737,7 @@ if {"lanepins" in $steps && ![info exists ::env(ECO_LANE_PIN_SLEW_PS)]} {
         if {$skipped} {
           continue
         }
-        set pin [sta::find_pin [$iterm getName]]
-        if {$pin eq "" || $pin eq "NULL"} {
-          utl::error FLW 985 "ECO: no timing pin for [$iterm getName]."
-        }
-        set slew [get_property $pin slew_max]
+        set slew [pin_value $iterm slew_max]
         if {$slew <= $::env(ECO_LANE_PIN_SLEW_PS)} {
           continue
         }
@@ -662,7 +749,7 @@ if {"lanepins" in $steps && ![info exists ::env(ECO_LANE_PIN_SLEW_PS)]} {
         set slew 0.0
         foreach load [$net getITerms] {
           if {[$load isInputSignal]} {
-            set slew [expr {max($slew, [get_property [sta::find_pin [$load getName]] slew_max])}]
+            set slew [expr {max($slew, [pin_value $load slew_max])}]
           }
         }
         if {$slew <= $out_limit} {
