@@ -157,16 +157,24 @@ top-eco-final: $(LANE_VIEWS)/re_lane.lef
 # Lane views for the top, one session a corner, from the routed lane with its extracted parasitics
 # (or from an earlier stage's database with estimated ones, as in CI). The routed lane's GDS goes
 # beside them.
+# The views are written beside the old ones and replace only those whose content changed, so that
+# the top, whose synthesis reads the lane's Liberty, is not made again for views that are the same.
 LANE_VIEW_SOURCE ?= 6_final
 lane-views:
-	mkdir -p $(LANE_VIEWS)
+	rm -rf $(LANE_VIEWS)/new
+	mkdir -p $(LANE_VIEWS)/new
 	for corner in slow fast typical; do \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
-	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS) \
+	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS)/new \
 	    VIEW_SPEF=$(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_RESULTS)/6_final.spef) \
 	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/re_lane.gds; fi
+	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/new/re_lane.gds; fi
+	for file in $(LANE_VIEWS)/new/*; do \
+	  if cmp -s $$file $(LANE_VIEWS)/$$(basename $$file); then echo "lane-views: $$(basename $$file) unchanged"; \
+	  else mv $$file $(LANE_VIEWS)/ && echo "lane-views: $$(basename $$file) written"; fi; \
+	done
+	rm -rf $(LANE_VIEWS)/new
 
 # Built only when missing, so that the top never sets off a lane run of its own
 $(LANE_VIEWS)/re_lane.lef:
