@@ -143,7 +143,7 @@ top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 # The top's last ECO round, on the extraction of the first round's reroute: threshold-voltage swaps
 # alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
 # Its rows in eco.rpt begin with "final:".
-TOP_ECO_FINAL_STEPS ?= slewvt clockvt lanehold
+TOP_ECO_FINAL_STEPS ?= slewvt clockvt lanehold holdvt
 top-eco-final: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
 	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "

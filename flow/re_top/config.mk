@@ -100,12 +100,15 @@ export ECO_SLEW_VT_PS = 300
 # SS in the flow's extraction and 60.6 ps at TT in sign-off's after the first round).
 export ECO_CLOCK_VT_PS = 60
 # and a lane input under 15 ps of hold at FF against the lane's fast view gets its launching flop on
-# a slower threshold voltage (step lanehold), unless that flop's output has under 50 ps of setup
-# slack: flat timing read boundary hold 10.9 to 11.4 ps worse than the top's own timing at u_lane2's
-# and u_lane1's lfin_data (seventh pass, runs/flat_timing_seventh_pass.txt), and L to R on the
-# launching SDFHx1 gave those pins 6.3 to 6.9 ps (runs/diagnostics_eighth_pass.txt).
+# a slower threshold voltage (step lanehold), as does any endpoint under 2 ps (step holdvt), unless
+# that flop's output has under 50 ps of setup slack: flat timing read boundary hold 10.9 to 11.4 ps
+# worse than the top's own timing at u_lane2's and u_lane1's lfin_data (seventh pass,
+# runs/flat_timing_seventh_pass.txt), and L to R on the launching SDFHx1 gave those pins 6.3 to
+# 6.9 ps (runs/diagnostics_eighth_pass.txt); the first round's reroute can leave a hold endpoint a
+# few picoseconds short (eighth pass: -4.9 ps at FF).
 export ECO_LANE_HOLD_PS = 15
-export ECO_LANE_HOLD_SETUP_PS = 50
+export ECO_HOLD_VT_PS = 2
+export ECO_HOLD_VT_SETUP_PS = 50
 # The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
 export ECO_REROUTE = all

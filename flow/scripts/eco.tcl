@@ -8,8 +8,8 @@
 # With nothing to repair it writes no database; with threshold-voltage swaps alone it writes
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
-# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt", "clockvt" and
-# "lanehold" are the others)
+# ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt", "clockvt",
+# "lanehold" and "holdvt" are the others)
 # chooses the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
@@ -281,14 +281,17 @@ if {"slewvt" in $steps} {
   incr swapped $vt_swaps
   utl::info FLW 1002 "ECO: [llength $slow] signal nets over $::env(ECO_SLEW_VT_PS) ps; $vt_swaps drivers on a faster threshold voltage."
 }
-# Boundary hold in the last round: a lane input whose hold slack at the fast corner reads under
-# ECO_LANE_HOLD_PS against the lane's fast view gets the flop that launches its worst hold path on
-# the next slower threshold voltage (SL to L, L to R). Flat timing of the seventh pass read hold at
-# the lane inputs 10.9 to 11.4 ps worse than the top's timing against the lane's view did (u_lane2
-# and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat), since the view times the lane's
-# clock tree at an ideal transition at its clock pin; the margin covers that gap. The flop keeps
-# its place and its wires; one whose output reads under ECO_LANE_HOLD_SETUP_PS of setup slack is
-# left as it is and named.
+# Hold in the last round, by threshold voltage. An endpoint short of hold gets the flop that
+# launches its worst hold path on the next slower threshold voltage (SL to L, L to R); the flop keeps
+# its place and its wires, and one whose output reads under ECO_HOLD_VT_SETUP_PS of setup slack is
+# left as it is and named. Two kinds of endpoint:
+# - lanehold: a lane input under ECO_LANE_HOLD_PS against the lane's fast view. Flat timing of the
+#   seventh pass read hold at the lane inputs 10.9 to 11.4 ps worse than the top's timing against the
+#   lane's view did (u_lane2 and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat), since the
+#   view times the lane's clock tree at an ideal transition at its clock pin; the margin covers it.
+# - holdvt: any endpoint under ECO_HOLD_VT_PS. The first round repairs hold with wire-load models on
+#   the nets it changes, and its reroute can leave a few picoseconds short (eighth pass: -4.9 ps at
+#   FF on u_tsens_if.capture_q[8]/SI after the first round's reroute).
 proc slower_vt {master_name} {
   foreach {from to} {_SL _L _L _R} {
     if {[regsub "_ASAP7_75t${from}\$" $master_name "_ASAP7_75t$to" slower]} {
@@ -297,24 +300,39 @@ proc slower_vt {master_name} {
   }
   return NULL
 }
-if {"lanehold" in $steps} {
-  foreach name {ECO_LANE_HOLD_PS ECO_LANE_HOLD_SETUP_PS} {
+if {"lanehold" in $steps || "holdvt" in $steps} {
+  set needed ECO_HOLD_VT_SETUP_PS
+  if {"lanehold" in $steps} {
+    lappend needed ECO_LANE_HOLD_PS
+  }
+  if {"holdvt" in $steps} {
+    lappend needed ECO_HOLD_VT_PS
+  }
+  foreach name $needed {
     if {![info exists ::env($name)]} {
-      utl::error FLW 1006 "ECO: the lanehold step needs $name."
+      utl::error FLW 1006 "ECO: the lanehold and holdvt steps need $name."
     }
   }
-  set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
-  set short {}
-  foreach iterm [lane_inputs $lane_master] {
-    set slack [pin_value $iterm slack_min]
-    if {$slack < $::env(ECO_LANE_HOLD_PS)} {
-      lappend short [list [sta::find_pin [$iterm getName]] [$iterm getName] $slack]
+  # endpoint name -> slack (ps)
+  set short [dict create]
+  if {"lanehold" in $steps} {
+    set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
+    foreach iterm [lane_inputs $lane_master] {
+      set slack [pin_value $iterm slack_min]
+      if {$slack < $::env(ECO_LANE_HOLD_PS)} {
+        dict set short [$iterm getName] $slack
+      }
+    }
+  }
+  if {"holdvt" in $steps} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_VT_PS) \
+                        -group_path_count 10000 -endpoint_path_count 1] {
+      dict set short [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
     }
   }
   set launch [dict create]
-  foreach entry $short {
-    lassign $entry pin name slack
-    set path_end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  dict for {name slack} $short {
+    set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1] 0]
     if {$path_end eq ""} {
       utl::error FLW 1008 "ECO: no hold path to $name."
     }
@@ -332,13 +350,13 @@ if {"lanehold" in $steps} {
       }
     }
     if {!$clocked} {
-      utl::warn FLW 1009 [format "ECO: lane input %s reads %.2f ps of hold; its path starts at no flop, left as it is." $name $slack]
+      utl::warn FLW 1009 [format "ECO: %s reads %.2f ps of hold; its path starts at no flop, left as it is." $name $slack]
       continue
     }
     dict lappend launch [[$iterm getInst] getName] [format "%s %.2f" $name $slack]
   }
-  set lane_hold 0
-  dict for {start inputs} $launch {
+  set hold_vt 0
+  dict for {start endpoints} $launch {
     set inst [$block findInst $start]
     set from [[$inst getMaster] getName]
     set to [slower_vt $from]
@@ -348,20 +366,19 @@ if {"lanehold" in $steps} {
         set setup [expr {min($setup, [pin_value $iterm slack_max])}]
       }
     }
-    if {$to eq "NULL" || $setup < $::env(ECO_LANE_HOLD_SETUP_PS)} {
-      utl::warn FLW 1010 [format "ECO: %s launches lane inputs short of hold (%s); left as %s (setup slack %.1f ps)." $start [join $inputs ", "] $from $setup]
+    if {$to eq "NULL" || $setup < $::env(ECO_HOLD_VT_SETUP_PS)} {
+      utl::warn FLW 1010 [format "ECO: %s launches endpoints short of hold (%s); left as %s (setup slack %.1f ps)." $start [join $endpoints ", "] $from $setup]
       continue
     }
     $inst swapMaster $to
-    incr lane_hold
-    utl::info FLW 1011 [format "ECO: %s -> %s, launching %s." $start [$to getName] [join $inputs ", "]]
+    incr hold_vt
+    utl::info FLW 1011 [format "ECO: %s -> %s, launching %s." $start [$to getName] [join $endpoints ", "]]
   }
-  foreach entry $short {
-    lassign $entry pin name slack
-    utl::info FLW 1012 [format "ECO: lane input %s: hold %.2f -> %.2f ps at the top." $name $slack [get_property $pin slack_min]]
+  dict for {name slack} $short {
+    utl::info FLW 1012 [format "ECO: %s: hold %.2f -> %.2f ps." $name $slack [get_property [get_pins $name] slack_min]]
   }
-  incr swapped $lane_hold
-  utl::info FLW 1013 "ECO: [llength $short] lane inputs under $::env(ECO_LANE_HOLD_PS) ps of hold; $lane_hold launching flops on a slower threshold voltage."
+  incr swapped $hold_vt
+  utl::info FLW 1013 "ECO: [dict size $short] endpoints short of hold; $hold_vt launching flops on a slower threshold voltage."
 }
 remove_fillers
 global_route -start_incremental
