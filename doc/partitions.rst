@@ -91,6 +91,22 @@ transition at 384.9 ps before it and 278.4 ps after its last round, with
 113 of them over 60 ps (runs/eco_top_clean_build.txt). A chip team that builds its own top should hold the
 transition at each lane input to about 60 ps at SS.
 
+Hold at the lane inputs. The hold budget of every lane input is 0 ps, and the
+top meets it against the lane's fast view. That view reads the lane's clock
+tree at an ideal edge on its clock pin, where the top delivers 12.8 ps at FF,
+and flat timing of the seventh pass's layouts read the hold of u_lane2's and
+u_lane1's lfin_data 10.6 to 11.6 ps worse than the top's own timing did:
++8.87 ps against -2.38 ps at u_lane2's lfin_data[7], with a hold requirement
+of 115.37 ps after the lane's clock pin in the view and the capture flop
+175.4 ps after that pin in flat timing (runs/flat_timing_seventh_pass.txt,
+runs/diagnostics_eighth_pass.txt). The top therefore keeps 15 ps of hold at
+every lane input by its own timing: its last ECO round puts the flop that
+launches a lane input's worst hold path on a slower threshold voltage when
+the input reads less (step lanehold; on the eighth pass's top, 10 flops of
+u_fin for u_lane2's lfin_data, each from L to R, 6.5 to 6.9 ps each;
+runs/eco_top_eighth_pass.txt). A chip team that builds its own top should
+keep the same margin, or time the boundary flat.
+
 Check against the placed top
 ----------------------------
 

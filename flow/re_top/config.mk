@@ -101,10 +101,10 @@ export ECO_SLEW_VT_PS = 300
 export ECO_CLOCK_VT_PS = 60
 # and a lane input under 15 ps of hold at FF against the lane's fast view gets its launching flop on
 # a slower threshold voltage (step lanehold), as does any endpoint under 2 ps (step holdvt), unless
-# that flop's output has under 50 ps of setup slack: flat timing read boundary hold 10.9 to 11.4 ps
+# that flop's output has under 50 ps of setup slack: flat timing read boundary hold 10.6 to 11.6 ps
 # worse than the top's own timing at u_lane2's and u_lane1's lfin_data (seventh pass,
 # runs/flat_timing_seventh_pass.txt), and L to R on the launching SDFHx1 gave those pins 6.3 to
-# 6.9 ps (runs/diagnostics_eighth_pass.txt); the first round's reroute can leave a hold endpoint a
+# 7.0 ps (runs/diagnostics_eighth_pass.txt); the first round's reroute can leave a hold endpoint a
 # few picoseconds short (eighth pass: -4.9 ps at FF).
 export ECO_LANE_HOLD_PS = 15
 export ECO_HOLD_VT_PS = 2
