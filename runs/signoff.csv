@@ -18,11 +18,11 @@ re_top,core_area_um2,138885
 re_top,die_area_um2,140598
 re_top,excepted_endpoints,868
 re_top,exceptions,17
-re_top,hold_slack_ns,0.006499
+re_top,hold_slack_ns,0.004413
 re_top,max_delays_ns,54.444
 re_top,period_ns,1.111
-re_top,power_mw,165.909
-re_top,setup_slack_ns,0.029783
+re_top,power_mw,165.912
+re_top,setup_slack_ns,0.03053
 re_top,synth_cells,22425
 re_top,timed_endpoints,33115
-re_top,wire_length_um,380142
+re_top,wire_length_um,380123
