@@ -195,8 +195,12 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        (runs/signoff_re_top_fifth_pass.txt); seventh pass, clean-clone build
        after the ECO stage's two rounds: port skew passes, one clock pin of
        7,713 at 60.158 ps at TT (u_tsens_if.enable_q, left on the far end
-       of its net by the ECO's split), still open (runs/seventh_pass.rst,
-       runs/eco_top_clean_build.txt)
+       of its net by the ECO's split) (runs/seventh_pass.rst,
+       runs/eco_top_clean_build.txt); eighth pass, the ECO's split cut where
+       the longer part is shortest, which gave that flop a driver of its
+       own: worst clock pin 46.0 ps at TT, port skew 33.4 ps at SS, clocks
+       pass in the top's whole run (runs/eighth_pass.rst,
+       runs/signoff_re_top_eighth_pass.txt)
    * - L3
      - Scan order and hold: chains stitched by location cross clock
        branches at every hop, so the lane took 3,532 hold buffers and the
@@ -230,8 +234,12 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        hold -1.9 ps at FF still open (runs/flat_timing_sixth_pass_pre_eco.txt);
        seventh pass, clean-clone build after the ECO stage: setup met in
        both modes, the top's own hold met, boundary hold -2.4 ps at FF on 8
-       endpoints into u_lane2's lfin_data, still open
-       (runs/flat_timing_seventh_pass.txt)
+       endpoints into u_lane2's lfin_data (runs/flat_timing_seventh_pass.txt);
+       eighth pass, the top keeps 15 ps of hold at every lane input against
+       the lane's fast view (the gap to flat timing was 10.6 to 11.6 ps) by
+       slower launching flops in the ECO's last round: flat timing met in
+       both modes at SS and FF, boundary hold +4.3 ps at FF
+       (runs/flat_timing_eighth_pass.txt)
    * - L5
      - Electrical: repair after global routing was skipped at the top, which
        left 242 slew pins and 10 capacitance misses, and the ECO stage had
@@ -258,7 +266,12 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        240 ps (159 on 81 nets) and, in a last round, faster threshold
        voltages on the drivers of nets over 300 ps; sign-off's electrical
        and slack checks pass on the clean-clone build (setup +29.8 ps, hold
-       +6.5 ps; runs/seventh_pass.rst, runs/eco_top_clean_build.txt)
+       +6.5 ps; runs/seventh_pass.rst, runs/eco_top_clean_build.txt); eighth
+       pass, the ECO stage starts again from the flow's routed level on
+       every run, and its last round also swaps the launching flop of any
+       endpoint under 2 ps of hold: setup +30.5 ps, hold +4.4 ps, no slew
+       pin, the top's whole run SIGNOFF PASS (runs/eco_top_eighth_pass.txt,
+       runs/signoff_re_top_eighth_pass.txt)
    * - L6
      - IR: the M8/M9 grid of 2 um straps every 10.8 um was never measured.
      - moderate
@@ -271,7 +284,8 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
        (runs/signoff_re_top_fifth_pass.txt; the IR check alone on the same
        layout read 1.03% and 0.99%, runs/signoff_re_top_fifth_pass_partial.txt);
        seventh pass, clean-clone build: 1.58% and 1.66%, pass
-       (runs/signoff_re_top_seventh_pass.txt)
+       (runs/signoff_re_top_seventh_pass.txt); eighth pass: the same,
+       1.58% and 1.66% (runs/signoff_re_top_eighth_pass.txt)
    * - L7
      - One lane line SRAM clocked 138 ps before the earliest register, the
        six spread over 181 ps.

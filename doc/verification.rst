@@ -284,7 +284,9 @@ beside 2 and 1 mutants proved equivalent, which do not count; the
 survivors are numbers 29 and 30 of the full draw and 105 of the control
 draw, not traced further in this pass. The top's whole run
 of that pass caught 26 of 30 and 18 of 20
-(runs/signoff_re_top_seventh_pass.txt).
+(runs/signoff_re_top_seventh_pass.txt), and so did its whole run of the
+eighth pass, on the top after the ECO stage run again
+(runs/signoff_re_top_eighth_pass.txt).
 
 .. list-table::
    :header-rows: 1

@@ -452,12 +452,32 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, 0 in sign-off's check, deck clean
      - 5,202
      - seventh_pass.rst, signoff_re_top_seventh_pass.txt
+   * - the seventh pass's routed top, ECO stage again from the flow's routed top (commit 8839552: the clock split's span cut, step lanehold), 14 threads
+     - re_top
+     - routed and finished, set aside (sign-off partial: hold -3.2 ps at FF on one endpoint; clocks and electrical pass)
+     - +30.5
+     - 0
+     - -3.2 (FF)
+     -
+     - 0 from the router
+     -
+     - eighth_pass.rst, eco_top_eighth_pass.txt
+   * - the same, ECO stage again with step holdvt (commit afb4787); whole and release sign-off runs
+     - re_top
+     - signed off (whole run PASS, release run PASS)
+     - +30.5
+     - 0
+     - +4.4 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 5,202
+     - eighth_pass.rst, signoff_re_top_eighth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``).
 re_lane_final.png is the signed-off lane of the clean-clone build
-(seventh pass) and re_top_final.png that build's top after its ECO stage, and
+(seventh pass) and re_top_final.png the signed-off top of the eighth pass, and
 re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit
 c67a348 (the whole sensor column and the rows under the notch blocked),
 written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from

@@ -10,46 +10,45 @@ the lane commits its states and neighbour data. The design is four hardened
 lane partitions (`re_lane`) and a top (`re_top`) with 32 SRAMs and a thermal
 sensor macro, in ASAP7 at 900 MHz.
 
-![re_top after its ECO stage, seventh pass](runs/re_top_final.png)
+![re_top after its ECO stage, eighth pass](runs/re_top_final.png)
 
-**Status: the lane is signed off; the top is not: one sign-off item and one own check stay open.**
-Both levels were built from a clean clone of the repository with the build
-steps of `make signoff` at 14 threads (runs/seventh_pass.rst). The lane's
-whole sign-off run says SIGNOFF PASS with 28 checks, and its release run
-SIGNOFF PASS with 29 (runs/signoff_re_lane_seventh_pass.txt,
-runs/signoff_re_lane_release_seventh_pass.txt); its stages up to fill
-repeat the fourth pass's lane checksum for checksum. The top's whole
-sign-off run says SIGNOFF OPEN: 28 checks pass, slack (setup +29.8 ps,
-hold +6.5 ps), electrical (no slew or capacitance pin), DRC, routing, LVS,
-IR, the gate-level bench, equivalence and mutants among them, and the
-clocks check stays open on one clock pin of 7,713, u_tsens_if.enable_q at
-60.158 ps against 60 ps at TT (runs/signoff_re_top_seventh_pass.txt). The
-ECO stage that got it there builds repeater chains on the slow nets,
-repairs hold, routes the whole top again, and then swaps threshold voltages
-on the final extraction (runs/eco_top_clean_build.txt). The open pin is the
-far end of a clock wire that the ECO's split left long; no threshold-voltage
-swap reaches 60 ps there, and the fix, a split that gives a far sink a
-driver of its own, needs another reroute of the top and has not been run.
-Flat timing of the same layouts meets setup in both modes and every hold
-but 8 boundary endpoints at FF, which miss by up to 2.4 ps from u_fin to
-u_lane2's lfin_data pins, paths that the top's own timing reads as met
-against the lane's fast view (runs/flat_timing_seventh_pass.txt).
-`signoff/pending` lists both open items with their figures and causes.
-`runs/seventh_pass.rst` and the earlier records tell the history, and
-`runs/README.rst` has the run table. The figures below name their runs.
+**Status: both levels are signed off, and every own check passes.** The
+lane was built from a clean clone of the repository with the build steps
+of `make signoff` at 14 threads (runs/seventh_pass.rst); its whole
+sign-off run says SIGNOFF PASS with 28 checks and its release run SIGNOFF
+PASS with 29 (runs/signoff_re_lane_seventh_pass.txt,
+runs/signoff_re_lane_release_seventh_pass.txt). The top is that build's
+routed top with its ECO stage run again at commit afb4787
+(runs/eighth_pass.rst): the ECO builds repeater chains on the slow nets,
+splits a slow clock net where its longer part is shortest, repairs hold,
+routes the whole top again, and then swaps threshold voltages on the final
+extraction, slower on the flops that launch lane inputs short of 15 ps of
+hold and on any flop short of 2 ps, faster on the drivers of slow nets
+(runs/eco_top_eighth_pass.txt). The top's whole sign-off run says SIGNOFF
+PASS with 29 checks (setup +30.5 ps, hold +4.4 ps, worst clock pin 46.0 ps
+at TT; runs/signoff_re_top_eighth_pass.txt), and its release run SIGNOFF
+PASS with 30 (runs/signoff_re_top_release_eighth_pass.txt). Flat timing of
+the subsystem meets setup and hold in both modes at SS and FF (boundary
+hold +4.3 ps at FF; runs/flat_timing_eighth_pass.txt), and the other own
+checks pass (runs/own_checks_eighth_pass.txt). `signoff/pending` is empty.
+Open: `make signoff` has not been run as one command from a clean
+checkout (its steps were run, as the records say), and three of the lane's
+mutant survivors are not traced. `runs/eighth_pass.rst` and the earlier
+records tell the history, and `runs/README.rst` has the run table. The
+figures below name their runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +26.3 ps (pass); top +29.8 ps (pass) | lane whole run (runs/signoff_re_lane_seventh_pass.txt); top whole run (runs/signoff_re_top_seventh_pass.txt), both of the seventh pass |
-| Hold at FF and SS, routed | met | lane +9.6 ps at FF (pass); top +6.5 ps at FF, +18.5 ps at SS (pass); top hold buffers 2,575 at the tree, 213 at global route, 107 in the ECO stage | both whole runs; runs/eco_top_clean_build.txt |
-| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane: 52.4 ps, port skew 11.4 ps at SS (pass); top: port skew 33.1 ps at SS (pass), 1 of 7,713 clock pins over, 60.158 ps (open) | both whole runs |
-| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top pass (worst slew 309.2 ps at SS, no capacitance miss) | both whole runs |
+| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +26.3 ps (pass); top +30.5 ps (pass) | lane whole run of the seventh pass (runs/signoff_re_lane_seventh_pass.txt); top whole run of the eighth pass (runs/signoff_re_top_eighth_pass.txt) |
+| Hold at FF and SS, routed | met | lane +9.6 ps at FF (pass); top +4.4 ps at FF, +17.5 ps at SS (pass); top hold buffers 2,575 at the tree, 213 at global route, 107 in the ECO stage, and 11 launching flops on a slower threshold voltage in its last round | both whole runs; runs/eco_top_clean_build.txt, runs/eco_top_eighth_pass.txt |
+| Clock tree | ASAP7: port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane: 52.4 ps, port skew 11.4 ps at SS (pass); top: 46.0 ps, port skew 33.4 ps at SS (pass) | both whole runs |
+| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top pass (worst slew 304.3 ps at SS, no capacitance miss) | both whole runs |
 | Routing and DRC | no router violation, clean deck | lane clean (deck on 39 windows); top clean (0 router violations, 0 in sign-off's routing check, deck clean on 292 windows) | both whole runs |
 | LVS | clean | lane clean; top clean | both whole runs |
 | Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 1.58% (VDD), 1.66% (VSS) at u_lane2 (pass) | both whole runs |
-| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | make sensor-ir on the top's whole run (runs/own_checks_seventh_pass.txt) |
+| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | make sensor-ir on the top's whole run (runs/own_checks_eighth_pass.txt) |
 | Power, lane workload | report | lane 30.77 mW; top 165.9 mW with four lanes | both whole runs |
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | both whole runs |
 | Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | both whole runs |
@@ -59,17 +58,20 @@ against the lane's fast view (runs/flat_timing_seventh_pass.txt).
 | Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | both whole runs |
 | Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | both whole runs; doc/verification.rst |
 | Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane whole run |
-| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_seventh_pass.txt) |
-| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final (runs/own_checks_seventh_pass.txt) |
-| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.8% | make check-final (runs/own_checks_seventh_pass.txt) |
-| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final (runs/own_checks_seventh_pass.txt) |
-| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | make scan-shift on the final netlists (runs/own_checks_seventh_pass.txt) |
-| Four-state reset | no control output unknown | pass | make reset-x (runs/own_checks_seventh_pass.txt) |
-| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +15.0 ps at SS, with the proof of the functional mode's scan-input exception); hold inside each lane as alone (+9.7 ps at FF); the top's own hold +18.5 ps at SS; boundary hold +25.8 ps at SS and -2.4 ps at FF on 8 endpoints, u_fin to u_lane2's lfin_data (open) | make flat-timing on the layouts that sign-off judged (runs/own_checks_seventh_pass.txt, runs/flat_timing_seventh_pass.txt) |
+| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_eighth_pass.txt) |
+| Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final (runs/own_checks_eighth_pass.txt) |
+| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.8% | make check-final (runs/own_checks_eighth_pass.txt) |
+| Sensor halo | 4 um, no cells, no signal below M5 | pass | make check-final (runs/own_checks_eighth_pass.txt) |
+| Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | make scan-shift on the final netlists (runs/own_checks_eighth_pass.txt) |
+| Four-state reset | no control output unknown | pass | make reset-x (runs/own_checks_eighth_pass.txt) |
+| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +14.5 ps at SS, with the proof of the functional mode's scan-input exception); hold inside each lane as alone (+9.7 ps at FF); hold on clk +17.5 ps at SS and +4.3 ps at FF; boundary hold +26.2 ps at SS and +4.3 ps at FF (pass) | make flat-timing on the layouts that sign-off judged (runs/own_checks_eighth_pass.txt, runs/flat_timing_eighth_pass.txt) |
 
-All figures in this table come from the clean-clone build of the seventh
-pass: the flow at commit 593c468 with the top's last ECO round of commit
-f46b100, judged with the pending rows of commit 57b6f7f.
+The lane's figures come from the clean-clone build of the seventh pass
+(the flow at commit 593c468); the top's from that build's routed top with
+its ECO stage run again at commit afb4787 in the eighth pass, judged with
+the pending rows of commit 1a93043 (whose one remaining row, flat timing,
+is the project's own and does not enter sign-off's verdict; it went in
+commit 97828cd once flat timing passed).
 
 The first plan's sizes were 52,000 ASAP7 cells per lane and 28,000 for the
 top, the requirements' 26,000 and 14,000 at about two ASAP7 cells per generic
@@ -81,23 +83,27 @@ lane's size by only 1.4% each (runs/first_synthesis.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. It hands off the lane,
-signed off, and the top from its best routed database, the clean-clone
-build of the seventh pass, which is not signed off: one clock pin stays
-open (signoff/pending). `make signoff` at this commit runs the same build
-steps as that build: the flow of every stage is unchanged since it, and the
-top's ECO stage now calls its last round itself (make top-eco-final), which
-the build ran as a step of its own after the first round. `make signoff`
-has not been run as one command from a clean checkout; its steps were run
-from a clean clone, in its order, except that the lane's sign-off run went
-beside the top's build, which reads none of its output
-(runs/seventh_pass.rst). The release runs (`signoff run --release`) say
+Release 1.0 is commit 97828cd (tagged `release-1.0`). It hands off both
+levels signed off: the lane of the seventh pass's clean-clone build and the
+top of the eighth pass. The flow at 97828cd is the flow that made them: the
+lane's stages are unchanged since commit 593c468, the top's stages before
+its ECO likewise, and the top's ECO stage is that of commit afb4787, which
+ran; the later commits change records, documents and comments only, and
+signoff/pending is empty. The release runs (`signoff run --release`) say
 SIGNOFF PASS for the lane with 29 checks
-(runs/signoff_re_lane_release_seventh_pass.txt) and SIGNOFF FAIL with 29 checks passing and clocks failing, since the release bars allow no open item, for the top
-(runs/signoff_re_top_release_seventh_pass.txt). The CI run on a clean clone
-is recorded in runs/ci_seventh_pass.txt. `make handoff` writes the views of
-both levels and the sensor with their manifest
-(runs/handoff_manifest_seventh_pass.txt).
+(runs/signoff_re_lane_release_seventh_pass.txt) and SIGNOFF PASS for the
+top with 30 checks (runs/signoff_re_top_release_eighth_pass.txt). `make
+handoff` wrote the views of both levels and the sensor with their manifest
+(runs/handoff_manifest_eighth_pass.txt, 33 files).
+
+What the release does not show: `make signoff` has not been run as one
+command from a clean checkout. Its build steps were run from a clean clone,
+in its order, in the seventh pass (the lane's sign-off run beside the top's
+build, which reads none of its output), and the top's ECO stage and
+sign-off runs again on that build in the eighth pass (runs/seventh_pass.rst,
+runs/eighth_pass.rst). From a clean checkout the whole run would take about
+five hours at 14 threads, an estimate from the stage times that those
+passes recorded.
 
 ## RTL freeze
 
@@ -155,10 +161,10 @@ Verilog 13, KLayout and Python 3.11.
 | `make bench` | the bench on the RTL through sign-off |
 | `make reset-x` | four-state reset simulation of re_top in Icarus |
 | `make lane-place`, `make top-place` | the flow of each level through detailed placement |
-| `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views, one session a corner |
+| `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views, one session a corner, each replaced only when its content changed |
 | `make lane-do STAGES=...`, `make top-do STAGES=...` | rerun stages from their saved inputs (LANE_WORK, TOP_WORK: another build folder) |
 | `make check` | floorplan and scan targets on the placed databases |
-| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level: repair with the final extraction (at the top: repeater chains on slow nets, slow clock nets split), route again in sessions of their own (the top: every net, from the guides), finish again; at the top a last round, `make top-eco-final`, of threshold-voltage swaps alone on the new extraction; table in reports/.../eco.rpt |
+| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level, always from the routed level that the flow made (kept as 5_route_eco_base.odb): repair with the final extraction (at the top: repeater chains on slow nets, slow clock nets split where the longer part is shortest), route again in sessions of their own (the top: every net, from the guides), finish again; at the top a last round, `make top-eco-final`, of threshold-voltage swaps alone on the new extraction (faster drivers of slow nets and clock nets, slower flops launching lane inputs under 15 ps of hold or any endpoint under 2 ps); table in reports/.../eco.rpt |
 | `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins (`make top-abstract-selftest` moves one pin and expects the stop) |
 | `make clock-nets`, `make lane-pin-clock` | the top's slowest clock nets at SS (CLOCK_STAGE=4_cts for the tree stage); the clock at each lane pin at SS and FF |
 | `make handoff` | the hand-off views of both levels and the sensor into build/handoff, with MANIFEST.csv |
