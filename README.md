@@ -89,7 +89,11 @@ top of the eighth pass. The flow at 97828cd is the flow that made them: the
 lane's stages are unchanged since commit 593c468, the top's stages before
 its ECO likewise, and the top's ECO stage is that of commit afb4787, which
 ran; the later commits change records, documents and comments only, and
-signoff/pending is empty. The release runs (`signoff run --release`) say
+signoff/pending is empty. Two make targets changed after the lane was
+built: `lane-views` now replaces a view only when its content changed
+(written again from the same lane, the views equal those the top was built
+on, runs/diagnostics_eighth_pass.txt), and each ECO stage keeps a copy of
+the routed level on its first run and starts from it on later ones. The release runs (`signoff run --release`) say
 SIGNOFF PASS for the lane with 29 checks
 (runs/signoff_re_lane_release_seventh_pass.txt) and SIGNOFF PASS for the
 top with 30 checks (runs/signoff_re_top_release_eighth_pass.txt). `make
