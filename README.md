@@ -22,8 +22,8 @@ routed top with its ECO stage run again at commit afb4787
 (runs/eighth_pass.rst): the ECO builds repeater chains on the slow nets,
 splits a slow clock net where its longer part is shortest, repairs hold,
 routes the whole top again, and then swaps threshold voltages on the final
-extraction, slower on the flops that launch lane inputs short of 15 ps of
-hold and on any flop short of 2 ps, faster on the drivers of slow nets
+extraction: slower on the flops that launch lane inputs short of 15 ps of
+hold or any endpoint short of 2 ps, faster on the drivers of slow nets
 (runs/eco_top_eighth_pass.txt). The top's whole sign-off run says SIGNOFF
 PASS with 29 checks (setup +30.5 ps, hold +4.4 ps, worst clock pin 46.0 ps
 at TT; runs/signoff_re_top_eighth_pass.txt), and its release run SIGNOFF
