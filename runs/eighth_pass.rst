@@ -43,8 +43,10 @@ the lane's clock pin; flat timing reaches the capture flop 175.4 ps after
 that pin and reads the path 11.25 ps worse (+8.87 ps against -2.38 ps). The
 views are written one corner a session, without the ports' driving cell,
 at an ideal transition on the lane's clock pin, where the top delivers
-12.8 ps at FF. Over the lfin_data pins of u_lane2 and u_lane1 the gap is
-10.6 to 11.6 ps. Fix (commit 8839552): the top's last ECO round gives the
+12.8 ps at FF; that ideal edge is the likely cause of the gap, which this
+pass did not prove (no view was written at the top's edge to compare).
+Over the lfin_data pins of u_lane2 and u_lane1 the gap is 10.6 to
+11.6 ps. Fix (commit 8839552): the top's last ECO round gives the
 flop that launches the worst hold path of every lane input under 15 ps at
 FF the next slower threshold voltage (step lanehold), unless that flop has
 under 50 ps of setup slack. In a trial on the seventh pass's final top, L
