@@ -92,14 +92,17 @@ transition at 384.9 ps before it and 278.4 ps after its last round, with
 transition at each lane input to about 60 ps at SS.
 
 Hold at the lane inputs. The hold budget of every lane input is 0 ps, and the
-top meets it against the lane's fast view. That view reads the lane's clock
-tree at an ideal edge on its clock pin, where the top delivers 12.8 ps at FF,
-and flat timing of the seventh pass's layouts read the hold of u_lane2's and
-u_lane1's lfin_data 10.6 to 11.6 ps worse than the top's own timing did:
-+8.87 ps against -2.38 ps at u_lane2's lfin_data[7], with a hold requirement
-of 115.37 ps after the lane's clock pin in the view and the capture flop
-175.4 ps after that pin in flat timing (runs/flat_timing_seventh_pass.txt,
-runs/diagnostics_eighth_pass.txt). The top therefore keeps 15 ps of hold at
+top meets it against the lane's fast view. Flat timing of the seventh pass's
+layouts read the hold of u_lane2's and u_lane1's lfin_data 10.6 to 11.6 ps
+worse than the top's own timing did: +8.87 ps against -2.38 ps at u_lane2's
+lfin_data[7], with a hold requirement of 115.37 ps after the lane's clock pin
+in the view and the capture flop 175.4 ps after that pin in flat timing
+(runs/flat_timing_seventh_pass.txt, runs/diagnostics_eighth_pass.txt). The
+view leaves out the on-chip-variation derates (write_timing_model writes
+the same view with and without them), which flat timing puts on the lane's
+own clock and data paths, about 11.5 ps at that pin, and it reads the lane's
+clock at an ideal edge where the top delivers 12.8 ps at FF, which moves
+every hold arc by 2.7 ps (runs/diagnostics_eighth_pass.txt, section 8). The top therefore keeps 15 ps of hold at
 every lane input by its own timing: its last ECO round puts the flop that
 launches a lane input's worst hold path on a slower threshold voltage when
 the input reads less (step lanehold; on the eighth pass's top, 10 flops of

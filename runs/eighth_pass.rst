@@ -13,7 +13,7 @@ seventh pass's ECO: its first table row, setup +22.6 ps, hold -7.5 ps and
 22 slew pins, is that pass's row again. The copy was made once from the
 build's 5_3_fillcell.odb, which the flow's route stage copies to
 5_route.odb; the lane's copy likewise, and its checksum equals the lane's
-database before its ECO (runs/diagnostics_eighth_pass.txt).
+database before its ECO (runs/diagnostics_eighth_pass.txt, section 9).
 
 The clock pin
 -------------
@@ -43,10 +43,15 @@ the lane's clock pin; flat timing reaches the capture flop 175.4 ps after
 that pin and reads the path 11.25 ps worse (+8.87 ps against -2.38 ps). The
 views are written one corner a session, without the ports' driving cell,
 at an ideal transition on the lane's clock pin, where the top delivers
-12.8 ps at FF; that ideal edge is the likely cause of the gap, which this
-pass did not prove (no view was written at the top's edge to compare).
-Over the lfin_data pins of u_lane2 and u_lane1 the gap is 10.6 to
-11.6 ps. Fix (commit 8839552): the top's last ECO round gives the
+12.8 ps at FF. Over the lfin_data pins of u_lane2 and u_lane1 the gap is
+10.6 to 11.6 ps. After the release runs, two views written for the test
+(section 8) showed that the ideal edge moves every hold arc by only 2.7 ps,
+and that write_timing_model leaves the on-chip-variation derates out of the
+view (it writes the same file with and without them); flat timing puts 5%
+on the lane's own clock and data paths, about 11.5 ps at that pin. The
+missing derates are likely the larger part of the gap. The fix at its cause
+would be views that carry the derates; it needs the top built again on new
+views and was not made. Fix (commit 8839552): the top's last ECO round gives the
 flop that launches the worst hold path of every lane input under 15 ps at
 FF the next slower threshold voltage (step lanehold), unless that flop has
 under 50 ps of setup slack. In a trial on the seventh pass's final top, L

@@ -287,9 +287,9 @@ if {"slewvt" in $steps} {
 # left as it is and named. Two kinds of endpoint:
 # - lanehold: a lane input under ECO_LANE_HOLD_PS against the lane's fast view. Flat timing of the
 #   seventh pass read hold at the lane inputs 10.6 to 11.6 ps worse than the top's timing against the
-#   lane's view did (u_lane2 and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat), likely
-#   since the view times the lane's clock tree at an ideal transition at its clock pin (not proven);
-#   the margin covers it.
+#   lane's view did (u_lane2 and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat): the view
+#   carries no on-chip-variation derate and reads the lane's clock at an ideal edge (eighth pass,
+#   runs/diagnostics_eighth_pass.txt, section 8); the margin covers it.
 # - holdvt: any endpoint under ECO_HOLD_VT_PS. The first round repairs hold with wire-load models on
 #   the nets it changes, and its reroute can leave a few picoseconds short (eighth pass: -4.9 ps at
 #   FF on u_tsens_if.capture_q[8]/SI after the first round's reroute).
