@@ -6,7 +6,7 @@ doc/function.rst bit for bit. The model prices the same candidates as the RTL,
 produces the four decision beats of each MB and commits the final decision
 that the testbench sends back, so the beats of later MBs also check the
 committed context states and neighbour data. The vectors that the testbench
-and the lane harness read are written by the model, never by hand.
+and the lane harness read are written by the model.
 
 Reference model
 ---------------
@@ -282,7 +282,27 @@ The lane's whole run of the seventh pass (the clean-clone build,
 runs/signoff_re_lane_seventh_pass.txt) caught 28 of 30 and 19 of 20,
 beside 2 and 1 mutants proved equivalent, which do not count; the
 survivors are numbers 29 and 30 of the full draw and 105 of the control
-draw, not traced further in this pass. The top's whole run
+draw. They are the first three rows of the table below, and each was
+planted in the RTL beside its unmutated value (tests/cases/mutants,
+runs/mutant_tests_ninth_pass.txt) and run through the lane's four runs,
+which all pass:
+
+- 29: the slot value at a load is 0 to 8 in every run, so the enable of
+  slot gate 2 never differs.
+- 105: ``avail_b`` differs in 9, 31, 21 and 0 cycles, all while the
+  sequencer is in its line state; none in the bank, run, wait or commit
+  states, where it is read.
+- 30: ``intra_chroma_q`` differs in 715 and 592 cycles (pslice, bslice),
+  but only the second cycle of an intra 16x16 commit reads it, and in
+  lane 0 the runs make four such commits, with chroma prediction 0 and 2,
+  where bit 0 is 0 anyway. The row's argument therefore rests on reading
+  the RTL, not on a run: the register sets only committed slot 5 (P) or
+  17 (B), and no bank load (``slot_of_entry``), mb_type price
+  (``committed_mt``, slots 0 to 3 in P and 10 to 15 in B) or other price
+  reads either slot; only the next such commit does. The runs never commit
+  an intra 16x16 decision with chroma prediction 1 or 3 in lane 0, which
+  is a gap in the bench's stimulus, listed here; a test that did would
+  still not see this mutant at an output. The top's whole run
 of that pass caught 26 of 30 and 18 of 20
 (runs/signoff_re_top_seventh_pass.txt), and so did its whole run of the
 eighth pass, on the top after the ECO stage run again
