@@ -99,10 +99,14 @@ lfin_data[7], with a hold requirement of 115.37 ps after the lane's clock pin
 in the view and the capture flop 175.4 ps after that pin in flat timing
 (runs/flat_timing_seventh_pass.txt, runs/diagnostics_eighth_pass.txt). The
 view leaves out the on-chip-variation derates (write_timing_model writes
-the same view with and without them), which flat timing puts on the lane's
-own clock and data paths, about 11.5 ps at that pin, and it reads the lane's
-clock at an ideal edge where the top delivers 12.8 ps at FF, which moves
-every hold arc by 2.7 ps (runs/diagnostics_eighth_pass.txt, section 8). The top therefore keeps 15 ps of hold at
+the same view with and without them; runs/diagnostics_eighth_pass.txt,
+section 8), which flat timing puts on the lane's own clock and data paths.
+Timed with and without them on the routed lane, they take 11.05 ps of hold
+at lfin_data[7], against the measured gap of 11.25 ps, and 10.4 to 13.2 ps
+at the lane's inputs at FF; setup at SS loses 18.0 to 24.3 ps the same way
+(make view-derate-delta, runs/diagnostics_ninth_pass.txt). A view that
+carried them would add those figures to its check arcs; the views do not
+yet. The top therefore keeps 15 ps of hold at
 every lane input by its own timing: its last ECO round puts the flop that
 launches a lane input's worst hold path on a slower threshold voltage when
 the input reads less (step lanehold; on the eighth pass's top, 10 flops of

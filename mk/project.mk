@@ -55,7 +55,7 @@ ci-early:
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
 
 # Own checks on the final netlists and layouts
-.PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock sensor-ir signoff signoff-lane signoff-top \
+.PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock view-derate-delta sensor-ir signoff signoff-lane signoff-top \
         top-abstract top-abstract-selftest eco-selftest \
         own-checks
 
@@ -150,6 +150,17 @@ lane-pin-clock:
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/lane_pin_clock.tcl CLOCK_CORNER=$$corner \
 	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    RUN_LOG_NAME_STEM=lane_pin_clock_$$corner || exit 1; \
+	done
+
+# What the on-chip-variation derates add to each lane input's hold arc (FF) and setup arc (SS); the
+# timing views leave them out (doc/partitions.rst). Reads the routed lane and its extraction.
+view-derate-delta:
+	mkdir -p $(BUILD)/view_derate
+	for pair in fast:hold slow:setup; do \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/view_derate_delta.tcl VIEW_CORNER=$${pair%%:*} DELTA_CHECK=$${pair##*:} \
+	    VIEW_SOURCE=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc DELTA_OUT=$(BUILD)/view_derate/$${pair##*:}_$${pair%%:*}.txt \
+	    RUN_LOG_NAME_STEM=view_derate_$${pair##*:} || exit 1; \
 	done
 
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
