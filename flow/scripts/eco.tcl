@@ -134,10 +134,18 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
 # (BUFx12f, LVT), so ECO_CLOCK_SLEW_PS at the slow corner stands for the typical limit with a
 # margin. The driver of a clock pin above it takes the next faster threshold voltage of the same
 # footprint (R to L, L to SL): no cell moves and no wire changes.
-proc faster_vt {master_name} {
-  foreach {from to} {_R _L _L _SL} {
-    if {[regsub "_ASAP7_75t${from}\$" $master_name "_ASAP7_75t$to" faster]} {
-      return [[ord::get_db] findMaster $faster]
+# next_vt gives the next threshold voltage of the same footprint in either direction, or NULL.
+proc next_vt {master_name direction} {
+  if {$direction eq "faster"} {
+    set order {_R _L _L _SL}
+  } elseif {$direction eq "slower"} {
+    set order {_SL _L _L _R}
+  } else {
+    utl::error FLW 1018 "ECO: next_vt takes faster or slower, not $direction."
+  }
+  foreach {from to} $order {
+    if {[regsub "_ASAP7_75t${from}\$" $master_name "_ASAP7_75t$to" next]} {
+      return [[ord::get_db] findMaster $next]
     }
   }
   return NULL
@@ -168,7 +176,7 @@ proc swap_clock_drivers {block limit_ps} {
   dict for {name entry} $drivers {
     lassign $entry inst net worst
     set from [[$inst getMaster] getName]
-    set to [faster_vt $from]
+    set to [next_vt $from faster]
     if {$to eq "NULL"} {
       utl::warn FLW 967 [format "ECO: clock net %s reaches %.1f ps at its pins; its driver %s (%s) has no faster threshold voltage." $net $worst $name $from]
       continue
@@ -214,10 +222,10 @@ if {"clockvt" in $steps} {
 # left u_stage2's stg_rd_data[50] at 320.5 ps against the limit of 320 ps, on a net that read
 # under 240 ps before; runs/seventh_pass.rst).
 proc fastest_vt {master} {
-  set next [faster_vt [$master getName]]
+  set next [next_vt [$master getName] faster]
   while {$next ne "NULL"} {
     set master $next
-    set next [faster_vt [$master getName]]
+    set next [next_vt [$master getName] faster]
   }
   return $master
 }
@@ -288,19 +296,12 @@ if {"slewvt" in $steps} {
 # - lanehold: a lane input under ECO_LANE_HOLD_PS against the lane's fast view. Flat timing of the
 #   seventh pass read hold at the lane inputs 10.6 to 11.6 ps worse than the top's timing against the
 #   lane's view did (u_lane2 and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat): the view
-#   carries no on-chip-variation derate and reads the lane's clock at an ideal edge (eighth pass,
-#   runs/diagnostics_eighth_pass.txt, section 8); the margin covers it.
+#   carries no on-chip-variation derate, which takes 10.4 to 13.2 ps of hold at the lane's inputs
+#   at FF, 11.05 ps at lfin_data[7] (make view-derate-delta, runs/diagnostics_ninth_pass.txt); the
+#   margin covers it.
 # - holdvt: any endpoint under ECO_HOLD_VT_PS. The first round repairs hold with wire-load models on
 #   the nets it changes, and its reroute can leave a few picoseconds short (eighth pass: -4.9 ps at
 #   FF on u_tsens_if.capture_q[8]/SI after the first round's reroute).
-proc slower_vt {master_name} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[regsub "_ASAP7_75t${from}\$" $master_name "_ASAP7_75t$to" slower]} {
-      return [[ord::get_db] findMaster $slower]
-    }
-  }
-  return NULL
-}
 if {"lanehold" in $steps || "holdvt" in $steps} {
   set needed ECO_HOLD_VT_SETUP_PS
   if {"lanehold" in $steps} {
@@ -340,8 +341,11 @@ if {"lanehold" in $steps || "holdvt" in $steps} {
     # the path starts at a flop's output: a cell, not a lane, with an input on a clock net; a port
     # is no flop
     set start_pin [get_property $path_end startpoint]
-    set iterm NULL
-    catch {set iterm [sta::sta_to_db_pin $start_pin]}
+    if {[catch {sta::sta_to_db_pin $start_pin} iterm]} {
+      utl::warn FLW 1019 [format "ECO: %s reads %.2f ps of hold; its start point %s has no database pin (%s), left as it is." \
+        $name $slack [get_full_name $start_pin] $iterm]
+      continue
+    }
     set clocked 0
     if {$iterm ne "NULL" && $iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
       foreach other [[$iterm getInst] getITerms] {
@@ -360,7 +364,7 @@ if {"lanehold" in $steps || "holdvt" in $steps} {
   dict for {start endpoints} $launch {
     set inst [$block findInst $start]
     set from [[$inst getMaster] getName]
-    set to [slower_vt $from]
+    set to [next_vt $from slower]
     set setup 1e9
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
