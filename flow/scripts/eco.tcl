@@ -30,11 +30,35 @@ set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "clock lan
 set block [ord::get_db_block]
 set table $::env(REPORTS_DIR)/eco.rpt
 
+# Worst slack and total negative slack (ps) of the setup (max) or hold (min) paths, over all path
+# groups and corners, from the paths themselves. The installed OpenSTA's incremental worst slack
+# (sta::worst_slack_cmd, report_worst_slack) goes stale after swapMaster: on the final top, after
+# the last round's slower-VT swaps, it read -2,089.9 ps where no path is under -100 ps and the worst
+# reads +15.0 ps (runs/diagnostics_ninth_pass.txt, section 3).
+proc path_figures {delay} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 1020 "ECO: no $delay path to report."
+  }
+  set tns 0.0
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    set tns [expr {$tns + [get_property $path_end slack]}]
+  }
+  return [list $worst $tns]
+}
+
 proc report_state {label} {
   utl::info FLW 961 "ECO $label:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
+  lassign [path_figures max] setup tns
+  lassign [path_figures min] hold
+  utl::info FLW 1021 [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps." $setup $hold $tns]
   report_check_types -max_slew -max_capacitance -violators -format end
 }
 
@@ -49,9 +73,9 @@ proc table_row {table label} {
     puts $out [format "%-44s %10s %10s %12s %6s %6s" pass "setup ps" "hold ps" "TNS ps" slew cap]
     close $out
   }
-  set row [format "%-44s %10.1f %10.1f %12.1f %6d %6d" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  lassign [path_figures max] setup tns
+  lassign [path_figures min] hold
+  set row [format "%-44s %10.1f %10.1f %12.1f %6d %6d" $label $setup $hold $tns \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set out [open $table a]
   puts $out $row
