@@ -104,9 +104,12 @@ section 8), which flat timing puts on the lane's own clock and data paths.
 Timed with and without them on the routed lane, they take 11.05 ps of hold
 at lfin_data[7], against the measured gap of 11.25 ps, and 10.4 to 13.2 ps
 at the lane's inputs at FF; setup at SS loses 18.0 to 24.3 ps the same way
-(make view-derate-delta, runs/diagnostics_ninth_pass.txt). A view that
-carried them would add those figures to its check arcs; the views do not
-yet. The top therefore keeps 15 ps of hold at
+(make view-derate-delta, runs/diagnostics_ninth_pass.txt). Added to the
+fast view's hold arcs (scripts/fold_view_derates.py), they bring the top's
+own hold at the 20 lfin_data endpoints to within -0.40 to +0.57 ps of flat
+timing's on the same layout, where the shipped view reads 10.6 to 11.6 ps
+better (section 4 of that record). The shipped views do not carry them
+yet, since new views mean building the top again. The top therefore keeps 15 ps of hold at
 every lane input by its own timing: its last ECO round puts the flop that
 launches a lane input's worst hold path on a slower threshold voltage when
 the input reads less (step lanehold; on the eighth pass's top, 10 flops of

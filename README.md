@@ -145,7 +145,7 @@ input, and the case is named with it.
 | `constraints/` | SDC by level and mode (func, shift) |
 | `flow/` | ORFS configurations and hook scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; diagnostics: the global route across the lanes, the lane abstract's margins, the cells in the sensor column, the boundary segments, cell counts, the clock edge at chosen pins, the slowest clock nets, the clock at the lane pins, and the derates that the lane's timing views leave out |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, flat timing, final layout, clocks, sensor drop; IR feed points; diagnostics: the global route across the lanes, the lane abstract's margins, the cells in the sensor column, the boundary segments, cell counts, the clock edge at chosen pins, the slowest clock nets, the clock at the lane pins, the derates that the lane's timing views leave out and a copy of the fast view with them folded in, and the top's hold at each lane input against a chosen view |
 | `doc/` | plan, interface, function, floorplan, partition budgets, integration notes, sensor views, review, verification |
 | `runs/` | run table, run records, layout pictures |
 
