@@ -2,14 +2,8 @@
 # slow corner. Runs in the top's flow environment (make run) with SEGMENT_ODB (a top database after
 # the tree or later) and, for a routed top, SEGMENT_SPEF; otherwise global-route or placement
 # estimates. Diagnostic: prints a table and judges nothing.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(SEGMENT_ODB)
-set ::clock_tree_built 1
-read_sdc constraints/re_top_func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_corner_session.tcl]
+top_corner_session slow $::env(SEGMENT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SEGMENT_SPEF)] && $::env(SEGMENT_SPEF) ne ""} {
   read_spef $::env(SEGMENT_SPEF)

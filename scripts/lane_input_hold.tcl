@@ -3,14 +3,8 @@
 # LANE_VIEWS names the views) with HOLD_ODB, HOLD_SPEF (the top's FF extraction) and HOLD_OUT.
 # Used to compare the top's own timing at the lane inputs, with one view or another, against flat
 # timing's at the same endpoints.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(HOLD_ODB)
-set ::clock_tree_built 1
-read_sdc constraints/re_top_func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_corner_session.tcl]
+top_corner_session fast $::env(HOLD_ODB)
 read_spef $::env(HOLD_SPEF)
 
 set out [open $::env(HOLD_OUT) w]

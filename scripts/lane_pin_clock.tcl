@@ -1,14 +1,8 @@
 # Clock arrival and transition at each lane's clock pin of the routed top, one corner a session.
 # Runs in the flow's environment (make run) with CLOCK_ODB, CLOCK_SPEF and CLOCK_CORNER (slow or fast).
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(CLOCK_CORNER)
-foreach library $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
-  read_liberty $library
-}
-read_db $::env(CLOCK_ODB)
-set ::clock_tree_built 1
-read_sdc constraints/re_top_func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_corner_session.tcl]
+top_corner_session $corner $::env(CLOCK_ODB)
 read_spef $::env(CLOCK_SPEF)
 # A block's pin has no arrival of its own in OpenSTA, so the arrival is read at the tap buffer's
 # output, 3 um away; the transition is the pin's.
