@@ -8,6 +8,10 @@ second reading of the plan against the requirements, and rows L1 to L8 from
 the layouts of the first two passes. None of the L rows changes the
 architecture: the added flops on the staging read, the release and the λ
 lookup keep every interface rule of doc/interface.rst and the cycle budget.
+The runs that cover rows L1 to L8 in their latest state were repeated by
+one ``make signoff`` command on a clean checkout in the ninth pass, which
+rebuilt both levels byte for byte and gave the same figures
+(runs/ninth_pass.rst).
 
 .. list-table::
    :header-rows: 1

@@ -472,6 +472,26 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, 0 in sign-off's check, deck clean
      - 5,202
      - eighth_pass.rst, signoff_re_top_eighth_pass.txt
+   * - make signoff THREADS=14 as one command, clean clone of commit 6057764, empty build folder: the lane
+     - re_lane
+     - signed off (whole run PASS, 29 checks); layout byte-identical to the seventh pass's lane
+     - +26.3
+     - 0
+     - +9.6 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 8,118
+     - ninth_pass.rst, signoff_re_lane_ninth_pass.txt, eco_ninth_pass.txt
+   * - the same command: the top, then the own checks (all pass)
+     - re_top
+     - signed off (whole run PASS, 30 checks); layout byte-identical to the eighth pass's top
+     - +30.5
+     - 0
+     - +4.4 (FF)
+     -
+     - 0 from the router, 0 in sign-off's check, deck clean
+     - 5,202
+     - ninth_pass.rst, signoff_re_top_ninth_pass.txt, own_checks_ninth_pass.txt, flat_timing_ninth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

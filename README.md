@@ -12,30 +12,33 @@ sensor macro, in ASAP7 at 900 MHz.
 
 ![re_top after its ECO stage, eighth pass](runs/re_top_final.png)
 
-**Status: both levels are signed off, and every own check passes.** The
-lane was built from a clean clone of the repository with the build steps
-of `make signoff` at 14 threads (runs/seventh_pass.rst); its whole
-sign-off run says SIGNOFF PASS with 28 checks and its release run SIGNOFF
-PASS with 29 (runs/signoff_re_lane_seventh_pass.txt,
-runs/signoff_re_lane_release_seventh_pass.txt). The top is that build's
-routed top with its ECO stage run again at commit afb4787
-(runs/eighth_pass.rst): the ECO builds repeater chains on the slow nets,
-splits a slow clock net where its longer part is shortest, repairs hold,
-routes the whole top again, and then swaps threshold voltages on the final
-extraction: slower on the flops that launch lane inputs short of 15 ps of
-hold or any endpoint short of 2 ps, faster on the drivers of slow nets
-(runs/eco_top_eighth_pass.txt). The top's whole sign-off run says SIGNOFF
-PASS with 29 checks (setup +30.5 ps, hold +4.4 ps, worst clock pin 46.0 ps
-at TT; runs/signoff_re_top_eighth_pass.txt), and its release run SIGNOFF
-PASS with 30 (runs/signoff_re_top_release_eighth_pass.txt). Flat timing of
-the subsystem meets setup and hold in both modes at SS and FF (boundary
-hold +4.3 ps at FF; runs/flat_timing_eighth_pass.txt), and the other own
-checks pass (runs/own_checks_eighth_pass.txt). `signoff/pending` is empty.
-Open: `make signoff` has not been run as one command from a clean
-checkout (its steps were run, as the records say), and three of the lane's
-mutant survivors are not traced. `runs/eighth_pass.rst` and the earlier
-records tell the history, and `runs/README.rst` has the run table. The
-figures below name their runs.
+**Status: both levels are signed off, and every own check passes, from
+one command.** `make signoff THREADS=14` ran as one command in a clean
+clone of commit 6057764 with an empty build folder (4 h 17 min, exit
+status 0; runs/ninth_pass.rst). Its lane sign-off run says SIGNOFF PASS
+with 29 checks (setup +26.3 ps, hold +9.6 ps;
+runs/signoff_re_lane_ninth_pass.txt), its top sign-off run SIGNOFF PASS
+with 30 checks (setup +30.5 ps, hold +4.4 ps at FF, worst clock pin
+46.0 ps at TT; runs/signoff_re_top_ninth_pass.txt), and its own checks
+all pass (runs/own_checks_ninth_pass.txt), flat timing among them
+(boundary hold +4.3 ps at FF; runs/flat_timing_ninth_pass.txt). That
+build's final netlists, DEFs and lane views are byte-identical to the
+layouts signed off before: the lane of the seventh pass's clean-clone
+build and the top of the eighth pass (runs/eco_ninth_pass.txt), whose
+release runs say SIGNOFF PASS (runs/signoff_re_lane_release_seventh_pass.txt,
+runs/signoff_re_top_release_eighth_pass.txt). The top's ECO stage builds repeater chains on
+the slow nets, splits a slow clock net where its longer part is shortest,
+repairs hold, routes the whole top again, and then swaps threshold
+voltages on the final extraction: slower on the flops that launch lane
+inputs short of 15 ps of hold or any endpoint short of 2 ps, faster on
+the drivers of slow nets. `signoff/pending` is empty.
+Open: the lane's timing views carry no on-chip-variation derates, so the
+top reads the lane inputs' hold 10.6 to 11.6 ps better than flat timing
+does; the top keeps a 15 ps margin there, and folding the measured derates
+into the view was shown to close the gap on the present layout
+(runs/diagnostics_ninth_pass.txt, sections 1 and 4) but is not built.
+`runs/ninth_pass.rst` and the earlier records tell the history, and
+`runs/README.rst` has the run table. The figures below name their runs.
 
 ## Targets and results
 
@@ -56,7 +59,7 @@ figures below name their runs.
 | Equivalence, RTL against netlist | proved | pass at both levels | both whole runs |
 | Crossings, structure | pass | pass at both levels with listed entries | both whole runs |
 | Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | both whole runs |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | both whole runs; doc/verification.rst |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20 (29 of 30 in the ninth pass's run, where the tool set one mutant aside and drew another); top 26 of 30 and 18 of 20 | both whole runs; the ninth pass's runs; doc/verification.rst |
 | Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane whole run |
 | Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | make check-final, lane part (runs/own_checks_eighth_pass.txt) |
 | Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | make check-final (runs/own_checks_eighth_pass.txt) |
@@ -72,6 +75,12 @@ its ECO stage run again at commit afb4787 in the eighth pass, judged with
 the pending rows of commit 1a93043 (whose one remaining row, flat timing,
 is the project's own and does not enter sign-off's verdict; it went in
 commit 97828cd once flat timing passed).
+
+The ninth pass's one-command run (`make signoff THREADS=14` from a clean
+clone of commit 6057764) gave every figure of this table again on
+byte-identical layouts, the lane's mutant draw aside (row above):
+runs/signoff_re_lane_ninth_pass.txt, runs/signoff_re_top_ninth_pass.txt,
+runs/own_checks_ninth_pass.txt and runs/flat_timing_ninth_pass.txt.
 
 The first plan's sizes were 52,000 ASAP7 cells per lane and 28,000 for the
 top, the requirements' 26,000 and 14,000 at about two ASAP7 cells per generic
@@ -100,14 +109,14 @@ top with 30 checks (runs/signoff_re_top_release_eighth_pass.txt). `make
 handoff` wrote the views of both levels and the sensor with their manifest
 (runs/handoff_manifest_eighth_pass.txt, 33 files).
 
-What the release does not show: `make signoff` has not been run as one
-command from a clean checkout. Its build steps were run from a clean clone,
-in its order, in the seventh pass (the lane's sign-off run beside the top's
-build, which reads none of its output), and the top's ECO stage and
-sign-off runs again on that build in the eighth pass (runs/seventh_pass.rst,
-runs/eighth_pass.rst). From a clean checkout the whole run would take about
-five hours at 14 threads, an estimate from the stage times that those
-passes recorded.
+`make signoff THREADS=14`, run as one command from a clean clone of
+commit 6057764 (the release's flow; its later commits up to then change
+records, documents and comments only), rebuilt both levels byte for byte
+and signed them off in 4 h 17 min (runs/ninth_pass.rst). Later commits
+change eco.tcl (its table reads slack from the paths, and two procs are
+one), diagnostic scripts and records; dry runs show that the ECO stage's
+decisions are unchanged (runs/diagnostics_ninth_pass.txt, sections 2 and
+3), and the one-command run was not repeated at the head.
 
 ## RTL freeze
 
