@@ -171,7 +171,7 @@ setup at SS on 3 boundary endpoints, the worst by 80 ps from scan_in[8]
 through u_lane2's scan_in and two of the lane's hold buffers to a scan
 flop's SI. That path carries data only in shift mode, where it meets timing
 by 4.6 ns. The top's own run, which times the lane through its views, does
-not report it, and we have not traced the difference.
+not report it; the difference is not traced.
 
 Clock
 -----

@@ -2,7 +2,7 @@ Thermal sensor views
 ====================
 
 The thermal sensor ``thermal_sensor`` (instance ``u_tsens`` in ``re_top``) is
-a black box. We have neither its layout nor a characterisation, so its
+a black box. Neither its layout nor a characterisation is at hand, so its
 abstract, its three timing views and its simulation model are written from the
 figures in the specification (the specification, Sensor). ``make handoff``
 copies the files below and this note to ``build/handoff/thermal_sensor/`` and
@@ -64,7 +64,7 @@ These are the figures the views rest on. Each appears in the files as shown.
 Estimates
 ---------
 
-Every other number in the files is our estimate, chosen to be plausible for a
+Every other number in the files is an estimate, chosen to be plausible for a
 macro of this kind and to let the top be placed, routed and timed.
 
 .. list-table::

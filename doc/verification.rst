@@ -204,7 +204,7 @@ accumulator of lane 1. The last one lets a stray compare price the 16x16 J
 as reference 2 of the 8x8 sub-type, which wins only when that J is below
 every 8x8 alternative.
 
-By our reading of the RTL, every remaining survivor changes no output under
+By a reading of the RTL, every remaining survivor changes no output under
 any input sequence, so no test can catch it. None of this is proved: the
 tool's proof mostly gives up on a design of this size (it settled one lane
 mutant in one run and not in the next), so the reasons below are

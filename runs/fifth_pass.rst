@@ -28,7 +28,7 @@ part of the first.
 * The slowest leaf nets ran 85 to 96 um with up to 25 registers (164 ps).
   The tree builder had placed leaf buffers far from their clusters. Its
   obstruction-aware mode moves a buffer that lands on a macro to the
-  macro's edge, and we read that as the cause: eight BUFx24 of the tree
+  macro's edge, which is read as the cause: eight BUFx24 of the tree
   stood in the top row of the 14 um channel between u_stage2's SRAMs, and a
   leaf buffer of the trial below stood 105 um from its registers
   (clknet_leaf_51's buffer at x = 170 um, its registers at 275).
@@ -123,7 +123,7 @@ u_tsens_if.enable_q at 68.9 ps at TT where the flow's extraction gave
 72.2 ps at SS, under the 82 ps at which the stage changes a driver's
 threshold voltage. The stage split that one net (clknet_2_2_0_sens_clk_regs,
 4 and 5 loads). Its router then stopped on the same pin with DRT-1231,
-and we stopped the attempt there. The free site did not help, so it was
+and the attempt was stopped there. The free site did not help, so it was
 taken out of the stage again; the split stays, with a guard that keeps the
 stage from writing a route that ends with violations. Neither has been
 through a finished ECO run.
@@ -169,8 +169,8 @@ bench (24 of 24) and mutants (26 of 30, 18 of 20).
 The runs of the IR check alone on the same layout, before the whole run,
 read 1.03% and 0.99% with the worst point at the hub
 (runs/signoff_re_top_fifth_pass_partial.txt). The whole run is the figure of
-record, and its worst point moved to u_lane2. We have not traced why the
-two differ.
+record, and its worst point moved to u_lane2. Why the
+two differ is not traced.
 
 The remaining misses are the ones the ECO stage exists for. Its repair, on
 estimates, gives hold +8.0 ps and leaves 2 slew pins, and its clock split

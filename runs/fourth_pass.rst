@@ -16,8 +16,8 @@ The rebuilt lane of the third pass failed sign-off on two small items. One
 net of 77 loads (a placement buffer) met the 320 ps slew limit at global
 route and read 408 ps once routed and extracted, and one clock pin read
 60.05 ps at TT against 60 ps. Both come from the same cause: the repairs
-work on estimates that the routed wires exceed. We now give the lane's
-repair a fifth of the slew limit in hand (SLEW_MARGIN = 20), and the ECO
+work on estimates that the routed wires exceed. The lane's
+repair now has a fifth of the slew limit in hand (SLEW_MARGIN = 20), and the ECO
 stage checks every clock pin on the final extraction. A clock pin over
 82 ps at SS (1.46 times the typical transition for the same load in the
 kit's Liberty, so about 56 ps at TT) gets its driver on the next faster
