@@ -131,8 +131,8 @@ make target view-derate-delta, and the test inputs under
 tests/cases/mutants and tests/cases/view_fold. None of them is read by a
 build step before the top's ECO stage, and the ECO stage's decisions are
 unchanged, so the run above stands for the flow at the head; it was not
-run again at the head. CI on a clean clone of b9becf1 passed in 14.7
-minutes.
+run again at the head. CI on clean clones of b9becf1 and cbcc0b7 passed
+in 14.7 and 15.3 minutes (runs/ci_ninth_pass.txt).
 
 Open after this pass
 --------------------
