@@ -304,17 +304,18 @@ which all pass:
   is a gap in the bench's stimulus, listed here; a test that did would
   still not see this mutant at an output.
 
+The top's whole run of the seventh pass caught 26 of 30 and 18 of 20
+(runs/signoff_re_top_seventh_pass.txt), and so did its whole run of the
+eighth pass, on the top after the ECO stage run again
+(runs/signoff_re_top_eighth_pass.txt).
+
 The lane's whole run of the ninth pass (``make signoff`` as one command on
 a clean clone, byte-identical layout, runs/signoff_re_lane_ninth_pass.txt)
 caught 29 of 30 and 19 of 20: the tool set mutant 29 aside by its own rule
 (a change to a RAM's idle pins, unused reads, word order or scan mode),
 drew another in its place, and the bench caught that one; 30 and 105
-survived as before. The top's whole run of that pass caught 26 of 30 and
-18 of 20 (runs/signoff_re_top_ninth_pass.txt). The top's whole run
-of that pass caught 26 of 30 and 18 of 20
-(runs/signoff_re_top_seventh_pass.txt), and so did its whole run of the
-eighth pass, on the top after the ECO stage run again
-(runs/signoff_re_top_eighth_pass.txt).
+survived as before. The top's whole run of the ninth pass caught 26 of 30
+and 18 of 20 (runs/signoff_re_top_ninth_pass.txt).
 
 .. list-table::
    :header-rows: 1

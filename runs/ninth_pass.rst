@@ -44,13 +44,17 @@ The build repeats the signed-off layouts exactly
 (runs/eco_ninth_pass.txt): both ECO stages' tables repeat the rows of the
 runs that were signed off, row for row, and both levels' final netlists
 and DEFs, and the lane's four views, are byte-identical to those of the
-seventh pass's lane and the eighth pass's top. Every figure that the flow
-logs from placement to detailed routing repeats the seventh pass's
-(runs/eco_top_clean_build.txt, with the same 8 routing iterations from
-10,963 violations); the databases' checksums in the flow's summary lines
-differ from global routing on, while each log differs only in paths and
-times, so the databases hold something of the build folder's path. Flat
-timing's summary equals the eighth pass's in every row but the run times.
+seventh pass's lane and the eighth pass's top. The lane's database
+checksums in the flow's summary lines equal the signed-off build's from
+synthesis to 5_3_fillcell. The top's equal them from synthesis to the
+tree stage and differ from global routing on; the top's global-route log
+differs from the signed-off build's only in paths, times and that
+checksum, and its detailed routing took the same 8 iterations from 10,963
+violations to 0. Why the top's databases differ is not traced. The hold
+buffers per step are the same (top 2,575, 213 and 107, as in
+runs/eco_top_clean_build.txt; lane 654, 107 and 22, as in
+runs/fourth_pass_trials.txt and runs/seventh_pass.rst). These comparisons are in runs/eco_ninth_pass.txt. Flat timing's
+summary equals the eighth pass's in every row but the run times.
 
 What this run does not include: ``signoff run`` was called without
 ``--record`` (the make target does not pass it), so runs/signoff.csv keeps

@@ -9,8 +9,10 @@ reading the view times the partition's own clock and data paths as flat timing d
 
     fold_view_derates.py VIEW.lib --hold HOLD.txt [--setup SETUP.txt] --out NEW.lib
 
-Any check arc of an input that has no row in a given table, or a row marked untimed, stops the
-script, as does a table row whose input the view does not have.
+Each input gets one delta, that of its worst path, added to its rise and fall constraints alike.
+The derates only ever take slack, so a negative delta stops the script: a fold must never loosen
+an arc. Any check arc of an input that has no row in a given table, or a row marked untimed, stops
+the script, as does a table row whose input the view does not have.
 """
 import argparse
 import re
@@ -34,6 +36,8 @@ def read_table(path):
                 deltas[words[0]] = float(words[3])
             except ValueError:
                 sys.exit(f"fold_view_derates: {path} line {number} has no number in its delta column: {line.rstrip()}")
+            if deltas[words[0]] < 0:
+                sys.exit(f"fold_view_derates: {path} line {number} would loosen the arc (negative delta): {line.rstrip()}")
     if not deltas:
         sys.exit(f"fold_view_derates: {path} has no rows")
     return deltas
