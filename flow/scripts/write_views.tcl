@@ -1,6 +1,7 @@
 # Timing view of one corner (VIEW_CORNER) and the abstract LEF of a placed or built block
-# (VIEW_SOURCE), with the routed block's parasitics when VIEW_SPEF names them. Only that corner's Liberty is loaded: with several, every view gets the slow
-# corner's clock-to-output.
+# (VIEW_SOURCE), with the routed block's parasitics when VIEW_SPEF names them. Only that corner's
+# Liberty is loaded: with several, every view gets the slow corner's clock-to-output. The view
+# carries the constraints' derates (view_derates.tcl).
 set corner $::env(VIEW_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -27,7 +28,14 @@ if {$::clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
+set plain_view $::env(LOG_DIR)/views_${corner}_plain.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $plain_view
+
+# On-chip variation
+set ::env(VIEW_FOLD_TABLE) $::env(LOG_DIR)/views_${corner}_derates.txt
+source [file join [file dirname [info script]] view_derates.tcl]
+exec python3 [file join [file dirname [info script]] fold_view_derates.py] $plain_view $::env(VIEW_FOLD_TABLE) \
+  --corner $corner --out $::env(VIEW_DIR)/${name}_$corner.lib >@ stdout
 if {$corner eq "slow"} {
   set lef $::env(VIEW_DIR)/$name.lef
   write_abstract_lef -bloat_occupied_layers $lef
