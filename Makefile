@@ -22,9 +22,20 @@ LANE_RESULTS := $(LANE_WORK)/results/asap7/re_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/re_top/base
 LANE_VIEWS ?= $(BUILD)/re_lane/views
 
-.PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views \
-        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage top-eco-stage top-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
-        check ci lane-ci pictures pictures-final clean
+# Stage keys (flow/stages.toml): a stage runs again only when the content of what it reads has
+# changed since it last finished, and a redo removes its results and those of the stages after it.
+# A fresh checkout is newer than every result, so the first make of a command moves the build's
+# files forward to the present, in the order they had.
+STAGE_KEYS = $(PYTHON) $(ROOT)/flow/stages.py --root $(ROOT) --build $(BUILD) --flow-home $(FLOW_HOME) \
+             --work re_lane=$(LANE_WORK) --work re_top=$(TOP_WORK) --work project=$(BUILD) --path views=$(LANE_VIEWS)
+# The + lets make -n show the plan and what each stage would run; stages.py then changes nothing.
+STAGE_REBASE := $(if $(filter 0,$(MAKELEVEL)),--rebase)
+STAGES_THROUGH = +$(STAGE_KEYS) --make '$(MAKE)' through $(STAGE_REBASE)
+
+.PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views lane-views-write \
+        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage lane-eco-stage-run top-eco-stage top-eco-stage-run \
+        top-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
+        stage-status check ci lane-ci pictures pictures-final clean
 
 synth: lane-synth top-synth
 place: lane-place top-place
@@ -45,9 +56,23 @@ lane-cts:
 lane-route:
 	$(LANE) route
 
-# Routed lane to GDS (6_final.gds) with the final reports and parasitics
+# One ORFS target, as a stage of the keyed flow runs it: make lane-orfs-grt
+lane-orfs-%:
+	$(LANE) $*
+
+top-orfs-%:
+	$(TOP) $*
+
+# Lane to GDS (6_final.gds) with the final reports and parasitics, each stage kept while its key holds
 lane-gds:
-	$(LANE) finish
+	$(STAGES_THROUGH) re_lane finish
+
+# The plan of every stage against its record, with nothing changed
+stage-status:
+	$(STAGE_KEYS) plan re_lane signoff-lane
+	$(STAGE_KEYS) plan re_top signoff-top
+	$(STAGE_KEYS) plan project own-checks
+	$(STAGE_KEYS) plan project handoff
 
 # After a change to the constraints: the synthesis database takes them in again, and every later
 # stage reruns from the floorplan. The flow's synthesis step reads the copy that Yosys's step made.
@@ -88,14 +113,15 @@ top-eco:
 # eco.tcl repairs and writes 5_route_eco_in.odb; eco_route.tcl routes it, a session an attempt.
 # An attempt that stops with DRT-1231 adds the nets whose pins lost their access to
 # eco_access.nets, and the next one starts afresh with their wires destroyed too; an attempt that
-# fails without adding a net ends the stage. At most ECO_ROUTE_ATTEMPTS.
+# fails without adding a net ends the stage. At most ECO_ROUTE_ATTEMPTS. The third argument names
+# the attempts' logs (eco_route_N by default).
 ECO_ROUTE_ATTEMPTS ?= 3
 define eco_route
 	if [ -f $(2)/5_route_eco_in.odb ]; then \
 	  touch $(2)/eco_access.nets; attempt=1; \
 	  while :; do \
 	    named=$$(wc -l < $(2)/eco_access.nets); \
-	    if $(1) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt \
+	    if $(1) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(or $(3),eco_route)_$$attempt \
 	      ECO_ACCESS_NETS=$(2)/eco_access.nets; then break; fi; \
 	    if [ $$(wc -l < $(2)/eco_access.nets) -le $$named ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
 	      echo "ECO route: attempt $$attempt failed; the routed database before the ECO stands." >&2; exit 1; fi; \
@@ -118,7 +144,15 @@ define eco_base
 endef
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/re_lane/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/re_top/base
+
+# Each level through its ECO stage, every stage kept while its key holds; the -run targets do the work.
 lane-eco-stage:
+	$(STAGES_THROUGH) re_lane lane-eco-stage
+
+top-eco-stage: $(LANE_VIEWS)/re_lane.lef
+	$(STAGES_THROUGH) re_top top-eco-stage
+
+lane-eco-stage-run:
 	rm -f $(LANE_REPORTS)/eco.rpt $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
 	$(call eco_base,$(LANE),$(LANE_RESULTS))
 	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
@@ -129,21 +163,36 @@ lane-eco-stage:
 	fi
 	cat $(LANE_REPORTS)/eco.rpt
 
-top-eco-stage: $(LANE_VIEWS)/re_lane.lef
+# The top's ECO stage runs three rounds. The first splits slow clock nets and repairs slew and setup
+# (ECO_STEPS of config.mk), and the whole top is routed again. The second adds repeaters and repairs
+# hold (TOP_ECO_SECOND_STEPS) on the extraction of that routing, and routes only the nets that it
+# touched. The last one, make top-eco-final, swaps threshold voltages where the second round's
+# route left a miss. The table's rows begin with "first:", "second:" and "final:".
+TOP_ECO_SECOND_STEPS ?= repeaters design hold
+top-eco-stage-run:
 	rm -f $(TOP_REPORTS)/eco.rpt $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
 	$(call eco_base,$(TOP),$(TOP_RESULTS))
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_TABLE_PREFIX="first: "
 	$(call eco_route,$(TOP),$(TOP_RESULTS))
 	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
 	  $(TOP) do-finish && $(TOP) do-gds && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="first: "; \
+	fi
+	rm -f $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_second \
+	  ECO_STEPS="$(TOP_ECO_SECOND_STEPS)" ECO_REROUTE= ECO_TABLE_PREFIX="second: "
+	$(call eco_route,$(TOP),$(TOP_RESULTS),eco_route_second)
+	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
+	  $(TOP) do-finish && $(TOP) do-gds && \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_second ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="second: "; \
 	fi
 	$(MAKE) top-eco-final
 
-# The top's last ECO round, on the extraction of the first round's reroute: threshold-voltage swaps
+# The top's last ECO round, on the extraction of the second round's route: threshold-voltage swaps
 # alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
-# Its rows in eco.rpt begin with "final:".
-TOP_ECO_FINAL_STEPS ?= slewvt clockvt lanehold holdvt
+TOP_ECO_FINAL_STEPS ?= slewvt clockvt holdvt
 top-eco-final: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
 	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "
@@ -161,6 +210,9 @@ top-eco-final: $(LANE_VIEWS)/re_lane.lef
 # the top, whose synthesis reads the lane's Liberty, is not made again for views that are the same.
 LANE_VIEW_SOURCE ?= 6_final
 lane-views:
+	$(STAGES_THROUGH) re_lane lane-views
+
+lane-views-write:
 	rm -rf $(LANE_VIEWS)/new
 	mkdir -p $(LANE_VIEWS)/new
 	for corner in slow fast typical; do \
@@ -178,8 +230,7 @@ lane-views:
 
 # Built only when missing, so that the top never sets off a lane run of its own
 $(LANE_VIEWS)/re_lane.lef:
-	$(MAKE) lane-gds
-	$(MAKE) lane-views
+	$(STAGES_THROUGH) re_lane lane-views
 
 # Top. The lane's views are built when missing; after a lane change, run make lane-views.
 top-synth: $(LANE_VIEWS)/re_lane.lef
@@ -194,11 +245,12 @@ top-place: $(LANE_VIEWS)/re_lane.lef
 top-cts: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) cts
 
+# Through the route, and to GDS after the abstract refresh, each stage kept while its key holds
 top-route: $(LANE_VIEWS)/re_lane.lef
-	$(TOP) route
+	$(STAGES_THROUGH) re_top route
 
 top-gds: $(LANE_VIEWS)/re_lane.lef
-	$(TOP) finish
+	$(STAGES_THROUGH) re_top finish
 
 # Floorplan and scan targets of both placed levels
 check:
@@ -245,6 +297,6 @@ FINAL_PICTURES := $(ROOT)/runs/re_lane_final.png $(ROOT)/runs/re_top_final.png
 pictures-final: $(FINAL_PICTURES)
 
 clean:
-	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci
+	rm -rf $(BUILD)/re_lane $(BUILD)/re_top $(BUILD)/re_lane_ci $(BUILD)/stage_keys
 
 include $(ROOT)/mk/project.mk

@@ -5,15 +5,25 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 LANE_LOGS := $(subst /results/,/logs/,$(LANE_RESULTS))
 TOP_LOGS := $(subst /results/,/logs/,$(TOP_RESULTS))
 
-.PHONY: handoff handoff-lane handoff-top handoff-sensor handoff-manifest
+.PHONY: handoff handoff-run handoff-lane handoff-top handoff-sensor handoff-manifest
+
+# The tree is recorded as the hand-off starts (or as make release starts, which passes TREE_START),
+# and the manifest says clean only if it was clean then and nothing but runs/signoff.csv changed
+# since. The views are a stage (flow/stages.toml), kept while their key holds; the manifest is
+# written every time.
+TREE_START ?=
+HANDOFF_TREE = $(or $(TREE_START),$(BUILD)/handoff_tree_start)
+handoff:
+	$(if $(TREE_START),,$(ROOT)/flow/tree_state.sh start $(HANDOFF_TREE))
+	$(STAGES_THROUGH) project handoff
+	$(MAKE) handoff-manifest TREE_START=$(HANDOFF_TREE)
 
 # One level after the other, so that no more than one openroad session of four threads runs.
-handoff:
+handoff-run:
 	rm -rf $(HANDOFF)
 	$(MAKE) handoff-lane
 	$(MAKE) handoff-top
 	$(MAKE) handoff-sensor
-	$(MAKE) handoff-manifest
 
 # A level's views: $(1) design, $(2) results, $(3) stage logs, $(4) the ORFS command's variable,
 # $(5) the SDC for the timing views, $(6) a variable of further ORFS arguments, $(7) further inputs,
@@ -153,8 +163,7 @@ handoff-manifest:
 	    printf '%s\n' "$$listed" > $(HANDOFF_WORK)/listed.txt; printf '%s\n' "$$found" > $(HANDOFF_WORK)/found.txt; \
 	    diff $(HANDOFF_WORK)/listed.txt $(HANDOFF_WORK)/found.txt >&2; exit 1; \
 	  fi
-	commit=$$(git -C $(ROOT) rev-parse HEAD) && changes=$$(git -C $(ROOT) status --porcelain) && \
-	  if [ -n "$$changes" ]; then tree=dirty; else tree=clean; fi && \
+	state=$$($(ROOT)/flow/tree_state.sh check $(HANDOFF_TREE)) && commit=$${state% *} && tree=$${state#* } && \
 	  echo "file,bytes,sha256,commit,tree,database,stage_log,other_inputs,written_by" > $(HANDOFF)/MANIFEST.tmp && \
 	  cat $(addprefix $(HANDOFF_WORK)/,$(addsuffix .rows,$(HANDOFF_PARTS))) | \
 	  while IFS=, read -r file database log inputs written; do \

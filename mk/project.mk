@@ -34,6 +34,9 @@ reset-x:
 CI_LANE_RESULTS := $(BUILD)/re_lane_ci/results/asap7/re_lane/base
 
 ci:
+	$(MAKE) stage-keys-selftest
+	$(MAKE) fold-view-selftest
+	$(MAKE) boundary-timing-selftest
 	$(MAKE) model-check
 	$(MAKE) reset-x
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
@@ -44,20 +47,29 @@ ci-function:
 	$(SIGNOFF) run signoff/re_lane.toml --only lock,design,bench,coverage -j 6 --out $(SIGNOFF_OUT)/lane_function
 
 # The top's early check reads its synthesised netlist, which needs the lane's views; in CI they come
-# from the lane's globally placed database.
+# from the lane's globally placed database, written directly rather than as a stage of the build.
 ci-flow:
 	$(MAKE) lane-ci
-	$(MAKE) lane-views LANE_RESULTS=$(CI_LANE_RESULTS) LANE_VIEW_SOURCE=3_3_place_gp
+	$(MAKE) lane-views-write LANE_RESULTS=$(CI_LANE_RESULTS) LANE_VIEW_SOURCE=3_3_place_gp
 	$(MAKE) top-synth
+
+# The stage keys on a build of stub stages in /tmp (tests/cases/stage_keys): the good flow must
+# pass, and each broken copy of flow/stages.py must fail the check it names.
+stage-keys-selftest:
+	$(PYTHON) flow/stages_selftest.py
+
+# The derate fold of the timing views on its own inputs (tests/cases/view_fold)
+fold-view-selftest:
+	scripts/fold_view_selftest.sh $(BUILD)/fold_view_selftest
 
 ci-early:
 	$(SIGNOFF) run signoff/re_lane.toml --early $(CI_LANE_RESULTS)/3_3_place_gp.odb -j 4 --out $(SIGNOFF_OUT)/lane_early
 	$(SIGNOFF) run signoff/re_top.toml --early $(BUILD)/re_top/results/asap7/re_top/base/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top_early
 
 # Own checks on the final netlists and layouts
-.PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock view-derate-delta sensor-ir signoff signoff-lane signoff-top \
-        top-abstract top-abstract-selftest eco-selftest \
-        own-checks
+.PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock boundary-timing sensor-ir signoff signoff-lane signoff-top \
+        signoff-lane-run signoff-top-run release top-abstract top-abstract-run top-abstract-selftest eco-selftest \
+        own-checks own-checks-run stage-keys-selftest fold-view-selftest boundary-timing-selftest
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --full --jobs $(THREADS)
@@ -75,35 +87,63 @@ flat-timing-selftest:
 	scripts/flat_timing_selftest.sh $(BUILD)/flat_timing_selftest
 
 # Every level from the committed files to GDS, the sign-off command on each, then the own checks.
-# A failing step does not stop the later ones; the target fails at the end if any did.
-signoff-lane:
-	$(MAKE) lane-gds
-	$(MAKE) lane-eco-stage
-	$(MAKE) lane-views
-	$(SIGNOFF) run signoff/re_lane.toml -j 8
-
+# Each stage is kept while its key holds (flow/stages.toml); a sign-off run or the own checks are
+# kept only after a pass. A failing step does not stop the later ones; the target fails at the end
+# if any did.
 # An ECO stage that cannot route leaves the finished level as it was; sign-off then judges that,
 # and the target still fails.
-signoff-top:
-	$(MAKE) top-route
-	$(MAKE) top-abstract
-	$(MAKE) top-gds
-	status=0; \
-	$(MAKE) top-eco-stage || status=1; \
-	$(SIGNOFF) run signoff/re_top.toml -j 8 || status=1; \
-	exit $$status
+# SIGNOFF_FLAGS='--release --record' makes the sign-off runs release runs (make release).
+SIGNOFF_FLAGS ?=
+SIGNOFF_LANE_JOBS ?= 8
+signoff-lane:
+	$(STAGES_THROUGH) re_lane signoff-lane
 
+signoff-top: $(LANE_VIEWS)/re_lane.lef
+	$(STAGES_THROUGH) re_top signoff-top
+
+signoff-lane-run:
+	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-run:
+	$(SIGNOFF) run signoff/re_top.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The lane's sign-off needs nothing of the top, so it runs beside the top's stages on four cores,
+# with its output in its own log, printed once the top is done.
+SIGNOFF_LANE_LOG = $(BUILD)/signoff_lane.log
 signoff:
-	status=0; \
-	$(MAKE) signoff-lane || status=1; \
+	$(STAGE_KEYS) rebase
+	status=0; lane=; \
+	if $(MAKE) lane-views; then \
+	  echo "signoff: the lane's sign-off runs beside the top, output in $(SIGNOFF_LANE_LOG)"; \
+	  $(MAKE) signoff-lane SIGNOFF_LANE_JOBS=4 > $(SIGNOFF_LANE_LOG) 2>&1 & lane=$$!; \
+	else \
+	  status=1; \
+	fi; \
 	$(MAKE) signoff-top || status=1; \
+	if [ -n "$$lane" ]; then \
+	  wait $$lane || status=1; \
+	  echo "signoff: the lane's sign-off ($(SIGNOFF_LANE_LOG)):"; \
+	  cat $(SIGNOFF_LANE_LOG); \
+	fi; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The whole sign-off build with release runs, then the hand-off, from a clean tree. The release
+# runs are the build's only sign-off runs: a release run is a whole run with the stricter bars.
+# Their --record writes runs/signoff.csv, the one file that may change before the manifest.
+RELEASE_TREE = $(BUILD)/release_tree_start
+release:
+	$(ROOT)/flow/tree_state.sh start $(RELEASE_TREE) --clean
+	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) handoff TREE_START=$(RELEASE_TREE)
 
 # The top's routed database takes the lane's shipped abstract when only its obstructions differ
 # (a top built on the lane's tree-stage views); the finish stage then runs again. It reads the
 # routed database, so make signoff routes the top first: from a clean checkout there is none.
 top-abstract: $(LANE_VIEWS)/re_lane.lef
+	$(STAGES_THROUGH) re_top top-abstract
+
+top-abstract-run:
 	$(OPENROAD) -python -no_init -no_splash -exit $(ROOT)/flow/scripts/refresh_abstract.py \
 	  $(TOP_RESULTS)/5_route.odb $(LANE_VIEWS)/re_lane.lef re_lane
 
@@ -152,16 +192,18 @@ lane-pin-clock:
 	    RUN_LOG_NAME_STEM=lane_pin_clock_$$corner || exit 1; \
 	done
 
-# What the on-chip-variation derates add to each lane input's hold arc (FF) and setup arc (SS); the
-# timing views leave them out (doc/partitions.rst). Reads the routed lane and its extraction.
-view-derate-delta:
-	mkdir -p $(BUILD)/view_derate
-	for pair in fast:hold slow:setup; do \
-	  $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/view_derate_delta.tcl VIEW_CORNER=$${pair%%:*} DELTA_CHECK=$${pair##*:} \
-	    VIEW_SOURCE=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc DELTA_OUT=$(BUILD)/view_derate/$${pair##*:}_$${pair%%:*}.txt \
-	    RUN_LOG_NAME_STEM=view_derate_$${pair##*:} || exit 1; \
-	done
+# The top's own timing at every lane pin, against the lanes' views as sign-off reads them, set
+# against flat timing's (make flat-timing first): setup at SS and hold at FF within 2 ps, in func
+# and shift.
+boundary-timing:
+	FLAT_LANES=view scripts/flat_timing.sh $(BUILD)/boundary_views
+	$(PYTHON) scripts/boundary_compare.py $(BUILD)/flat_timing $(BUILD)/boundary_views
+
+# A lane pin 3 ps off, and one missing, must fail the comparison (tests/cases/boundary)
+boundary-timing-selftest:
+	$(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_good --runs func_SS func_FF
+	! $(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_over --runs func_SS func_FF
+	! $(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_missing --runs func_SS func_FF
 
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
 sensor-ir:
@@ -193,8 +235,11 @@ eco-selftest:
 	grep -h "FLW-0998" $(ECO_SELFTEST)/bad/logs/asap7/re_lane/base/eco_selftest.log
 
 own-checks:
+	$(STAGES_THROUGH) project own-checks
+
+own-checks-run:
 	status=0; \
-	for check in reset-x scan-shift flat-timing check-final clock-report sensor-ir; do \
+	for check in reset-x scan-shift flat-timing boundary-timing check-final clock-report sensor-ir; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -74,15 +74,18 @@ export ECO_CLOCK_SLEW_PS = 82
 # A routed clock net over 55 ps at a sink at the slow corner is split in two (flow/scripts/eco.tcl):
 # a long net's slew comes from its wire and reads almost the same at typical.
 export ECO_CLOCK_SPLIT_PS = 55
-# ECO stage steps (flow/scripts/eco.tcl). The lane pins get no buffers of their own any more: in
-# the third ECO round the buffers at the lanes' edges made the wires from their drivers the worst
-# slew pins (u_lane1/stg_rd_data[0]: 117.7 ps at the lane pin before, 691.2 ps at its buffer's
-# input once routed; runs/eco_top_seventh_pass.txt), and flat timing, which times the lanes'
-# cells at the transitions that the top delivers, met setup in both modes and boundary hold
-# without them (runs/flat_timing_sixth_pass_pre_eco.txt). A lane pin's transition stays under the
-# slew limit like any other load's; the stage reports the lane inputs' worst transition and how
-# many read over ECO_LANE_PIN_SLEW_PS.
-export ECO_STEPS = clock repeaters design setup hold
+# ECO stage steps (flow/scripts/eco.tcl), first round. The lane pins get no buffers of their own any
+# more: in the third ECO round the buffers at the lanes' edges made the wires from their drivers the
+# worst slew pins (u_lane1/stg_rd_data[0]: 117.7 ps at the lane pin before, 691.2 ps at its buffer's
+# input once routed; runs/eco_top_seventh_pass.txt), and flat timing, which times the lanes' cells
+# at the transitions that the top delivers, met setup in both modes and boundary hold without them
+# (runs/flat_timing_sixth_pass_pre_eco.txt). A lane pin's transition stays under the slew limit like
+# any other load's; the stage reports the lane inputs' worst transition and how many read over
+# ECO_LANE_PIN_SLEW_PS. The first round splits slow clock nets and repairs slew and setup, and the
+# whole top is routed again; the repeaters and the hold repair come in the second round
+# (TOP_ECO_SECOND_STEPS in the Makefile), on the extraction of that routing, which the second
+# round's incremental route changes only on the nets it touches.
+export ECO_STEPS = clock design setup
 export ECO_LANE_PIN_SLEW_PS = 60
 # Repeater chains for nets over three quarters of the 320 ps slew limit, one BUFx4f at least every
 # 60 um: the third round's BUFx2 repeaters 171 to 176 um apart on M2 and M3 read 400 to 487 ps,
@@ -99,18 +102,18 @@ export ECO_SLEW_VT_PS = 300
 # wire reads almost as much at typical, where the limit is 60 ps (u_tsens_if.enable_q, 63.4 ps at
 # SS in the flow's extraction and 60.6 ps at TT in sign-off's after the first round).
 export ECO_CLOCK_VT_PS = 60
-# and a lane input under 15 ps of hold at FF against the lane's fast view gets its launching flop on
-# a slower threshold voltage (step lanehold), as does any endpoint under 2 ps (step holdvt), unless
-# that flop's output has under 50 ps of setup slack: flat timing read boundary hold 10.6 to 11.6 ps
-# worse than the top's own timing at u_lane2's and u_lane1's lfin_data (seventh pass,
-# runs/flat_timing_seventh_pass.txt), and L to R on the launching SDFHx1 gave those pins 6.3 to
-# 7.0 ps (runs/diagnostics_eighth_pass.txt); the first round's reroute can leave a hold endpoint a
-# few picoseconds short (eighth pass: -4.9 ps at FF).
-export ECO_LANE_HOLD_PS = 15
+# and any endpoint under 2 ps of hold gets its launching flop on a slower threshold voltage (step
+# holdvt), unless that flop's output has under 50 ps of setup slack: L to R on the launching SDFHx1
+# gave the lane inputs 6.3 to 7.0 ps (runs/diagnostics_eighth_pass.txt). The lane inputs get no margin
+# of their own (step lanehold): the lanes' views carry the derates that flat timing applies inside
+# the lane, which at release 1.0 took 10.4 to 13.2 ps of hold at their inputs at FF and needed a
+# 15 ps margin (runs/diagnostics_ninth_pass.txt).
 export ECO_HOLD_VT_PS = 2
 export ECO_HOLD_VT_SETUP_PS = 50
-# The ECO stage routes the whole top again from the guides (flow/scripts/eco.tcl): routed
-# incrementally, it stopped on DRT-1231 at an untouched pin in every attempt.
+# The first round routes the whole top again from the guides (flow/scripts/eco.tcl): routed
+# incrementally in the fifth and sixth passes, it stopped on DRT-1231 at an untouched pin in every
+# attempt, also after the wires of that pin's net were destroyed (runs/eco_top_sixth_pass.txt). The
+# second round's few buffers are routed incrementally (the Makefile clears ECO_REROUTE there).
 export ECO_REROUTE = all
 # The gated branches of the top's tree spread over about 250 ps, and hold repair needs more buffers
 # than the default share.

@@ -11,12 +11,33 @@ proc clock_centroid {iterms} {
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
+# The point on the straight way from the input's driver to a part's centre, in steps of a
+# twentieth, where the longer of the input wire and the way to the part's farthest load is shortest
+proc clock_balanced_point {source_x source_y centre_x centre_y group} {
+  set best {}
+  for {set step 0} {$step <= 20} {incr step} {
+    set x [expr {$source_x + ($centre_x - $source_x) * $step / 20.0}]
+    set y [expr {$source_y + ($centre_y - $source_y) * $step / 20.0}]
+    set reach [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set reach [expr {max($reach, abs($x - $load_x) + abs($y - $load_y))}]
+    }
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach $x $y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 # The loads are sorted along the net's longer side and the far part moves to a clone of the
-# driver, named with the suffix; each part's driver then stands at that part's centre. The cut
-# falls at the median (cut median), or where the longer of the two parts is shortest along that
-# side (cut span), so that a sink far from the others gets a driver of its own rather than the far
-# end of a long wire.
-proc clock_split_net {net loads suffix {cut median}} {
+# driver, named with the suffix. The cut falls at the median (cut median), or where the longer of
+# the two parts is shortest along that side (cut span), so that a sink far from the others gets a
+# driver of its own rather than the far end of a long wire. Each part's driver then stands at that
+# part's centre (place centre), or on the way from the input's driver to that centre where the
+# input wire and the farthest load are equally far (place balanced): a clone at the centre of a
+# lone far sink took the whole wire at its input (100.4 ps at SS, runs/eighth_pass.rst).
+proc clock_split_net {net loads suffix {cut median} {place centre}} {
   set block [ord::get_db_block]
   set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
@@ -53,8 +74,17 @@ proc clock_split_net {net loads suffix {cut median}} {
     $iterm disconnect
     $iterm connect $output
   }
+  set source [[[$original findITerm A] getNet] getFirstOutput]
+  if {$place eq "balanced" && $source ne "NULL"} {
+    lassign [$source getAvgXY] found source_x source_y
+  } elseif {$place ne "centre"} {
+    utl::error FLW 1024 "clock_split_net: place must be centre or balanced, and balanced needs a driven input."
+  }
   foreach inst [list $original $clone] group [list $first $second] {
     lassign [clock_centroid $group] x y
+    if {$place eq "balanced"} {
+      lassign [clock_balanced_point $source_x $source_y $x $y $group] x y
+    }
     set box [$inst getBBox]
     $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
     $inst setPlacementStatus PLACED

@@ -317,15 +317,13 @@ if {"slewvt" in $steps} {
 # launches its worst hold path on the next slower threshold voltage (SL to L, L to R); the flop keeps
 # its place and its wires, and one whose output reads under ECO_HOLD_VT_SETUP_PS of setup slack is
 # left as it is and named. Two kinds of endpoint:
-# - lanehold: a lane input under ECO_LANE_HOLD_PS against the lane's fast view. Flat timing of the
-#   seventh pass read hold at the lane inputs 10.6 to 11.6 ps worse than the top's timing against the
-#   lane's view did (u_lane2 and u_lane1 lfin_data: +8.87 ps at the top, -2.38 ps flat): the view
-#   carries no on-chip-variation derate, which takes 10.4 to 13.2 ps of hold at the lane's inputs
-#   at FF, 11.05 ps at lfin_data[7] (make view-derate-delta, runs/diagnostics_ninth_pass.txt); the
-#   margin covers it.
-# - holdvt: any endpoint under ECO_HOLD_VT_PS. The first round repairs hold with wire-load models on
-#   the nets it changes, and its reroute can leave a few picoseconds short (eighth pass: -4.9 ps at
-#   FF on u_tsens_if.capture_q[8]/SI after the first round's reroute).
+# - lanehold: a lane input under ECO_LANE_HOLD_PS against the lane's fast view. Release 1.0's views
+#   carried no on-chip-variation derate, which took 10.4 to 13.2 ps of hold at the lane's inputs at
+#   FF (runs/diagnostics_ninth_pass.txt), and the top kept a 15 ps margin there. The views now carry
+#   the derates, and the top does not run this step.
+# - holdvt: any endpoint under ECO_HOLD_VT_PS. The hold repair times the nets it changes with
+#   wire-load models, and their route can leave a few picoseconds short (eighth pass, with the hold
+#   repair ahead of the whole top's reroute: -4.9 ps at FF on u_tsens_if.capture_q[8]/SI).
 if {"lanehold" in $steps || "holdvt" in $steps} {
   set needed ECO_HOLD_VT_SETUP_PS
   if {"lanehold" in $steps} {
@@ -450,7 +448,7 @@ if {"clock" in $steps && [info exists ::env(ECO_CLOCK_SPLIT_PS)]} {
     if {[llength $loads] < 2 || $worst <= $::env(ECO_CLOCK_SPLIT_PS)} {
       continue
     }
-    lassign [clock_split_net $net $loads "_eco_split" span] original first second
+    lassign [clock_split_net $net $loads "_eco_split" span balanced] original first second
     lappend ::eco_moved [$original getName]
     utl::info FLW 973 [format "ECO: clock net %s reaches %.1f ps at a sink: split, %d and %d loads." \
       [$net getName] $worst $first $second]

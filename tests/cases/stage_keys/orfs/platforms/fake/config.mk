@@ -1,0 +1,1 @@
+export TECH_NAME = fake

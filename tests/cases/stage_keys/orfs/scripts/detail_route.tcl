@@ -1,0 +1,2 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+detailed_route

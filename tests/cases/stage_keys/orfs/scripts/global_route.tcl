@@ -1,0 +1,2 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+global_route -adjustment $::env(GRT_ADJUSTMENT)

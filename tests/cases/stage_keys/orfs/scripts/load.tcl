@@ -1,0 +1,1 @@
+read_sdc $::env(SDC_FILE)

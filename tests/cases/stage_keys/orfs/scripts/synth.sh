@@ -1,0 +1,3 @@
+#!/bin/sh
+# Stand-in for ORFS's synthesis runner
+exit 0

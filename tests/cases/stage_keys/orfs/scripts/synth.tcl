@@ -1,0 +1,1 @@
+read_verilog $::env(VERILOG_FILES)

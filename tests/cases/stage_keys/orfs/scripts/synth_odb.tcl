@@ -1,0 +1,1 @@
+source $::env(SCRIPTS_DIR)/load.tcl

@@ -1,0 +1,1 @@
+set_wire_rc -clock -layer M5

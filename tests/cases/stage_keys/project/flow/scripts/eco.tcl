@@ -1,0 +1,3 @@
+foreach step $::env(ECO_STEPS) {
+  puts "eco $step"
+}

@@ -1,0 +1,1 @@
+set_layer_rc -layer M8 -resistance 0

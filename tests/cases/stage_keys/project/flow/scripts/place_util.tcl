@@ -1,0 +1,3 @@
+proc stitch_chains {} {
+  puts "chains stitched"
+}

@@ -1,0 +1,1 @@
+module blk(input a, output y); assign y = a; endmodule

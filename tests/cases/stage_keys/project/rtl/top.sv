@@ -1,0 +1,1 @@
+module top(input a, output y); blk u_blk(.a(a), .y(y)); endmodule
