@@ -1,4 +1,6 @@
-# Flat timing of re_top with the lanes' netlists, one mode and corner a session (sta, see flat_timing.sh)
+# Flat timing of re_top with the lanes' netlists, one mode and corner a session (sta, see flat_timing.sh).
+# With FLAT_LANES=view the lanes come in as their timing views instead, as the top's own timing sees
+# them; both write each boundary pin's worst path (boundary_compare.py sets one against the other).
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 set started [clock seconds]
@@ -12,6 +14,7 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
 set out [setting FLAT_OUT ""]
 set run ${mode}_$corner
+set lanes_as [setting FLAT_LANES netlist]
 sta::set_thread_count [setting FLAT_THREADS 4]
 
 # Results
@@ -56,11 +59,13 @@ if {$out eq ""} {
 file mkdir $out
 if {$mode ni {func shift}} { finish "FLAT_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}} { finish "FLAT_CORNER is $corner, not SS or FF" }
+if {$lanes_as ni {netlist view}} { finish "FLAT_LANES is $lanes_as, not netlist or view" }
 
 # Inputs
 set top_netlist [setting FLAT_TOP_NETLIST build/re_top/results/asap7/re_top/base/6_final.v]
 set lane_netlist [setting FLAT_LANE_NETLIST build/re_lane/results/asap7/re_lane/base/6_final.v]
 set sdc [setting FLAT_SDC constraints/re_top_$mode.sdc]
+set lane_view [setting FLAT_LANE_VIEWS build/re_lane/views]/re_lane_[dict get {SS slow FF fast} $corner].lib
 
 # Parasitics: sign-off's extraction of this corner, the flow's final SPEF, named files, or none.
 # The default takes sign-off's when both levels have it.
@@ -75,6 +80,9 @@ if {[info exists ::env(FLAT_TOP_SPEF)] || [info exists ::env(FLAT_LANE_SPEF)]} {
 if {$parasitics_source eq "auto"} {
   set parasitics_source [expr {[file exists $signoff_top] && [file exists $signoff_lane] ? "signoff" : "flow"}]
 }
+if {$lanes_as eq "view" && $parasitics_source eq "auto"} {
+  set parasitics_source [expr {[file exists $signoff_top] ? "signoff" : "flow"}]
+}
 switch $parasitics_source {
   signoff { set top_spef $signoff_top; set lane_spef $signoff_lane }
   flow { set top_spef $flow_top; set lane_spef $flow_lane }
@@ -84,7 +92,7 @@ switch $parasitics_source {
 }
 
 # Liberty of one corner: kit cells in every Vt that either level's flow may use, the SRAMs and the
-# sensor. The lanes have no view here, since they come in as netlists.
+# sensor, and with FLAT_LANES=view the lane's view.
 set vts {}
 foreach config {flow/re_lane/config.mk flow/re_top/config.mk} {
   set source [open $config]
@@ -109,12 +117,17 @@ foreach vt $vts {
 }
 lappend libraries $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeram_256x64.lib
 lappend libraries views/thermal_sensor_[string tolower $corner].lib
+if {$lanes_as eq "view"} {
+  lappend libraries $lane_view
+  set lane_netlist ""
+  set lane_spef ""
+}
 
 set missing {}
-foreach file [list $top_netlist $lane_netlist $sdc {*}$libraries {*}[lsearch -all -inline -not [list $top_spef $lane_spef] ""]] {
+foreach file [list $top_netlist $sdc {*}$libraries {*}[lsearch -all -inline -not [list $lane_netlist $top_spef $lane_spef] ""]] {
   if {![file readable $file]} { lappend missing $file }
 }
-if {$parasitics_source ne "none" && ($top_spef eq "" || $lane_spef eq "")} {
+if {$parasitics_source ne "none" && ($top_spef eq "" || ($lane_spef eq "" && $lanes_as eq "netlist"))} {
   lappend missing "a SPEF file for each level (FLAT_TOP_SPEF, FLAT_LANE_SPEF)"
 }
 if {[llength $missing]} { finish "missing input: [join $missing {, }]" }
@@ -148,16 +161,18 @@ foreach library $libraries {
 # Without black boxes every cell must come from Liberty or from the lane's netlist, and every
 # u_lane instance must then be the lane's module, not a leaf.
 if {[catch {
-  read_verilog $lane_netlist
+  if {$lanes_as eq "netlist"} {
+    read_verilog $lane_netlist
+  }
   read_verilog $top_netlist
   link_design -no_black_boxes re_top
 } linked] || !$linked} {
-  finish "re_top does not link with $lane_netlist ($linked); the warnings above name what is missing"
+  finish "re_top does not link with the lanes' $lanes_as ($linked); the warnings above name what is missing"
 }
 set lanes {}
 foreach inst [get_cells -regexp {u_lane[0-9]+}] {
-  if {[$inst is_leaf] || [get_property $inst ref_name] ne "re_lane"} {
-    fail "[get_full_name $inst] is not an instance of the lane's netlist module"
+  if {[$inst is_leaf] != ($lanes_as eq "view") || [get_property $inst ref_name] ne "re_lane"} {
+    fail "[get_full_name $inst] is not an instance of the lane's $lanes_as"
   }
   lappend lanes [get_full_name $inst]
 }
@@ -199,8 +214,10 @@ proc read_parasitics {file design args} {
 }
 if {$parasitics_source ne "none"} {
   read_parasitics $top_spef re_top
-  foreach lane $lanes {
-    read_parasitics $lane_spef re_lane -path $lane
+  if {$lanes_as eq "netlist"} {
+    foreach lane $lanes {
+      read_parasitics $lane_spef re_lane -path $lane
+    }
   }
   progress "parasitics read"
 }
@@ -353,7 +370,7 @@ proc note {text} {
   close $sink
 }
 close [open $report w]
-note "Flat timing of re_top, mode $mode, corner $corner, parasitics $parasitics_source"
+note "Flat timing of re_top, mode $mode, corner $corner, parasitics $parasitics_source, lanes as $lanes_as"
 note "top $top_netlist\nlane $lane_netlist\nSPEF $top_spef $lane_spef"
 # The lanes' registers and every SRAM clock pin count towards the mean clock arrival here, while
 # sign-off at the top counts the top's own registers only, so port paths differ from its figures.
@@ -394,12 +411,32 @@ proc partition {name} {
   }
   return top
 }
+# The lane pin that a crossing path passes: the first point inside the lane on the way in, the last
+# on the way out. In the lanes' netlist that point is a cell pin on the port's net inside the lane,
+# which carries the port's name; in the view it is the lane's pin itself. Empty when neither holds.
+proc boundary_pin {end from to} {
+  set lane [expr {$to ne "top" ? $to : $from}]
+  set hit ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[partition [get_full_name $pin]] eq $lane} {
+      set hit $pin
+      if {$to ne "top"} break
+    }
+  }
+  if {$hit eq ""} { return "" }
+  if {$::lanes_as eq "view"} { return [get_full_name $hit] }
+  set name [get_full_name [get_nets -of_objects $hit]]
+  return [expr {[llength [get_pins -quiet $name]] ? $name : ""}]
+}
 proc report_ends {ends options} {
   sta::parse_report_path_options report_checks options full 0
   sta::redirect_file_append_begin $::report
   sta::report_path_ends $ends
   sta::redirect_file_end
 }
+set boundary [dict create]
+set unplaced {}
 foreach {check side} {setup max hold min} {
   set crossing {}
   set inside {}
@@ -408,6 +445,15 @@ foreach {check side} {setup max hold min} {
     set to [partition [get_full_name [$end pin]]]
     if {$from ne $to} {
       lappend crossing [list [$end slack] $end]
+      set pin [boundary_pin $end $from $to]
+      if {$pin eq ""} {
+        lappend unplaced "$check [get_full_name [$end pin]]"
+        continue
+      }
+      set key [list $check $pin [expr {$to ne "top" ? "in" : "out"}]]
+      if {![dict exists $boundary $key] || [$end slack] < [lindex [dict get $boundary $key] 0]} {
+        dict set boundary $key [list [$end slack] [get_full_name [$end pin]]]
+      }
     } elseif {$to ne "top"} {
       dict lappend inside $to [list [$end slack] $end]
     }
@@ -425,7 +471,7 @@ foreach {check side} {setup max hold min} {
   } else {
     fail "no $check path crosses a lane boundary"
   }
-  if {$check eq "hold"} {
+  if {$check eq "hold" && $lanes_as eq "netlist"} {
     foreach lane $lanes {
       if {![dict exists $inside $lane]} {
         fail "no hold path found inside $lane"
@@ -438,6 +484,20 @@ foreach {check side} {setup max hold min} {
     }
   }
 }
+
+# Each boundary pin's worst path, for boundary_compare.py
+if {[llength $unplaced]} {
+  fail "[llength $unplaced] crossing paths pass no lane pin that this script finds: [join [lrange $unplaced 0 19] {, }]"
+}
+set sink [open [file join $out $run.crossings.csv] w]
+puts $sink "check,lane_pin,way,endpoint,slack_ns"
+foreach key [lsort [dict keys $boundary]] {
+  lassign $key check pin way
+  lassign [dict get $boundary $key] slack endpoint
+  puts $sink [join [list $check $pin $way $endpoint [ns $slack]] ,]
+}
+close $sink
+row boundary pins {} {} [dict size $boundary]
 
 # Scan inputs in func. The functional SDC takes the setup check off every path from a scan input
 # (set_false_path -setup), because those paths carry no data there. Both halves of that are proved
@@ -455,7 +515,9 @@ proc proof_rows {kind total_key bad_key total bad text empty_message bad_message
     fail "[format $bad_message [llength $bad]]: [join [lrange $bad 0 19] {, }]"
   }
 }
-if {$mode eq "shift"} {
+if {$lanes_as eq "view"} {
+  note "\nScan proofs: not run, since they need the lanes' netlist"
+} elseif {$mode eq "shift"} {
   set ends [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay max \
               -group_path_count 100000000 -endpoint_path_count 1]
   set bad {}
