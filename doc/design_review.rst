@@ -11,7 +11,8 @@ lookup keep every interface rule of doc/interface.rst and the cycle budget.
 The runs that cover rows L1 to L8 in their latest state were repeated by
 one ``make signoff`` command on a clean checkout in the ninth pass, which
 rebuilt both levels byte for byte and gave the same figures
-(runs/ninth_pass.rst).
+(runs/ninth_pass.rst). Rows H1 to H6 come from a review of release 1.0 as
+handed off; none changes the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,58 @@ rebuilt both levels byte for byte and gave the same figures
        by make check, with the routed figure beside it.
      - make check-final on the signed-off lane: 53.7% placed, 57.6% routed
        (runs/own_checks_lane_fourth_pass.txt)
+   * - H1
+     - Release 1.0's timing views carry no on-chip-variation derate: at the
+       lane's inputs the derates take 10.4 to 13.2 ps of hold at FF and
+       18.0 to 24.3 ps of setup at SS, and a chip team timing re_top from
+       its views has no margin for its side.
+     - serious
+     - The view writer folds the derates into every arc of both levels'
+       views at every corner; the top drops its 15 ps lane-input margin.
+     - runs/diagnostics_ninth_pass.txt (the loss on release 1.0);
+       ``make fold-view-selftest``; ``make boundary-timing`` and the views'
+       budget check on the rebuilt layouts, not run yet
+   * - H2
+     - The top's ECO stage repairs hold and picks repeater nets on the
+       extraction from before its own reroute, mends the rest with
+       threshold-voltage swaps, and places a split clock net's new driver at
+       its far sink (100.4 ps at its input at SS).
+     - moderate
+     - Three rounds: structure and setup with the whole top routed again,
+       then repeaters and hold on that routing's extraction with an
+       incremental route, then swaps; a split's driver stands where its
+       input wire and its farthest load are equally far.
+     - the rebuilt top's ECO table and counts against release 1.0's
+       (2,575, 213 and 107 hold buffers, 11 flops on a slower threshold
+       voltage), not run yet
+   * - H3
+     - The integration notes said that the top was not signed off and gave
+       the fifth pass's clock, port and IR figures.
+     - minor
+     - Every figure now names a run of the released layouts, and the notes
+       say what the views carry.
+     - doc/integration.rst against the records it cites
+   * - H4
+     - The README ran to 15 KB with a 30-line status paragraph.
+     - minor
+     - Targets with their runs, what is open, tools and commands; the
+       history moved to runs/history.rst.
+     - README.md
+   * - H5
+     - The hand-off manifest was written from a dirty tree and was not part
+       of the release command.
+     - moderate
+     - ``make release`` runs the sign-off build and the hand-off from a
+       clean tree; the manifest says clean only when nothing but
+       runs/signoff.csv changed.
+     - ``make stage-keys-selftest`` (tree states); a release run, not run
+       yet
+   * - H6
+     - A release run does not fit an eight-hour day on a slow machine,
+       because a fresh checkout is newer than every result and every stage
+       is redone.
+     - moderate
+     - Stages are kept while the content of their inputs is unchanged, and
+       the lane's sign-off runs beside the top's build.
+     - ``make stage-keys-selftest``; a resumed run on the design, not run
+       yet

@@ -10,9 +10,13 @@ the west edge. These notes give what the chip team needs to place, clock,
 power and test it. The ports' behaviour is in the interface specification,
 and the sizes are derived in the floorplan.
 
-The lane is signed off. The top is not, and the figures below say which run
-they come from. A figure that only a final routed top can give is left open
-rather than taken from an earlier layout.
+These notes describe release 1.0 (commit 97828cd), whose lane and top are
+both signed off. The lane is the seventh pass's clean-clone build and the
+top the eighth pass's, and the ninth pass rebuilt both byte for byte with
+``make signoff THREADS=14`` from a clean clone of commit 6057764
+(runs/history.rst). Each figure names the committed record it comes from.
+Where no committed record of the released layouts gives a figure, the text
+says so.
 
 Outline
 -------
@@ -49,9 +53,13 @@ in um from the south-west corner, with the block in R0.
    * - gap under the notch
      - 1.89 um between the lane row's top edge (143.91) and the notch
 
-The lane and macro positions come from the macro placement script and were
-read from the first pass's placed database (flow of commit a37faaa). The
-script has not moved them since.
+The outline is set in the top's flow configuration (flow/re_top/config.mk).
+The lane and macro positions come from the macro placement script
+(flow/scripts/macro_place_top.tcl) and were read from the first pass's
+placed database (flow of commit a37faaa). The script has not moved them
+since, and the final-layout check on the released top measures the channels
+and the sensor column that follow from them
+(runs/own_checks_ninth_pass.txt).
 
 The abstract that the chip reads leaves the notch open. Its SIZE is the
 530.28 x 265.14 um bounding box, since a LEF macro is a rectangle, but its
@@ -65,7 +73,11 @@ Pins
 ----
 
 Every signal pin is 0.024 x 0.192 um on the track grid. The ranges give pin
-centres.
+centres as the pin script (flow/scripts/pins_top.tcl) computes them. The
+script has not changed since commit b1091c5, so the released top carries
+these positions, but no committed record reads them back from the released
+layout. Sign-off's LVS check on the released top finds each of its 573 ports
+labelled on its pin (runs/signoff_re_top_ninth_pass.txt).
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +185,17 @@ output.
      - as above
 
 The candidate, decision, final-decision and AHB budgets are the
-specification's. With 1,111 ps of period the block keeps 686 ps for the
-candidates, 576 ps for the decisions and 521 ps for the final decisions. The
-search and the mode decision must therefore sit next to the notch and the
-south edge.
+specification's, and constraints/re_top_ports.tcl applies them. With
+1,111 ps of period the block keeps 686 ps for the candidates, 576 ps for the
+decisions and 521 ps for the final decisions. The search and the mode
+decision must therefore sit next to the notch and the south edge.
+
+The released top meets every budget in both modes at SS, TT and FF.
+Sign-off's slack check passes on the top's whole run and release run
+(runs/signoff_re_top_eighth_pass.txt,
+runs/signoff_re_top_release_eighth_pass.txt). The worst output path there
+has 49.5 ps of setup slack at SS (u_lane2/scan_out[2] to scan_out[10]) and
+44.2 ps of hold slack at FF (to scan_out[18]).
 
 ``rst_n`` and ``sens_rst_n`` may assert at any time. Each enters a two-flop
 synchroniser on its own clock, bounded to one period of that clock, with no
@@ -186,14 +205,18 @@ must synchronise the alarm where it uses it. ``scan_en`` is not timed in
 either mode, so the tester must let it settle before the first clock edge
 after it changes. In the functional mode the paths from ``scan_in`` have no
 setup check (the SDC's ``set_false_path -setup -from scan_in``): ``scan_en``
-is held at 0 there, and every path from a scan input ends at a scan flop's SI,
-which its scan mux then leaves unselected. The kit's scan flop Liberty also
-checks SI without a condition on SE, so a timer that does not honour the
-exception holds the route from ``scan_in[8]`` to u_lane2's first flop to the
-functional period and finds it about 80 ps short at SS (flat timing of the
-fifth pass). ``make flat-timing`` proves both halves of the exception on the
-final netlists. The hold check on those paths stays, and the shift mode times
-them at its own period.
+is held at 0 there, and every path from a scan input ends at a scan flop's
+SI, which its scan mux then leaves unselected. The kit's scan flop Liberty
+also checks SI without a condition on SE, so a timer that does not honour
+the exception holds the route from ``scan_in[8]`` to u_lane2's first flop to
+the functional period. On the fifth pass's top that route was about 80 ps
+short at SS (runs/flat_timing_fifth_pass.txt). The released layouts have not
+been timed without the exception. ``make flat-timing`` proves both halves of
+the exception on the released netlists: every one of the 39,515 SE pins is
+at 0 in the functional mode, and each of the 20 endpoints of a path from a
+scan input is an SI or a scan output in the shift mode
+(runs/flat_timing_ninth_pass.txt). The hold check on those paths stays, and
+the shift mode times them at its own period.
 
 Clocks
 ------
@@ -235,37 +258,50 @@ balanced after it. A lane's pin is tapped where the clock arrives early by
 the lane's own insertion delay. The sensor's clock gate is closed while
 ``scan_en`` is high, and it drives the sensor through a buffer of its own.
 
-Clock latency is the insertion delay from the port to the sinks at the slow
-(SS) and fast (FF) corners, with extracted parasitics, the late rising edge
-and 5% derates, as ``make clock-report`` prints it (min to max, ps) on the
-fifth pass's routed top (runs/own_checks_fifth_pass.txt). Because the
-interface budgets are measured at the block's registers, the chip must clock
-the search's and the mode decision's flops on these interfaces in step with
-the block's ``clk`` latency.
+The interface budgets are measured against the mean clock arrival at the
+block's port registers, so the chip must clock the search's and the mode
+decision's flops on these interfaces in step with it. Sign-off's clocks
+check reports that mean and the port register farthest from it, with
+extracted parasitics and propagated clocks. The figures below are from the
+top's whole run (runs/signoff_re_top_eighth_pass.txt), and the ninth pass's
+rebuild reads the same (runs/signoff_re_top_ninth_pass.txt). The limit is 5%
+of the period in the functional mode and 500 ps in the shift mode, where
+every clock passes as well.
 
-.. list-table::
+.. list-table:: Port registers, functional mode
    :header-rows: 1
 
-   * - Port
-     - Sinks
-     - SS
-     - FF
-     - Run
-   * - re_top ``clk``
-     - registers, staging SRAMs, lane clock pins
-     - registers 525 to 637, SRAMs 578 to 593, lane pins 314 to 361
-     - registers 328 to 400, SRAMs 364 to 376, lane pins 207 to 248
-     - top whole run, fifth pass
-   * - re_top ``hclk``
-     - registers
-     - 274 to 315
-     - 165 to 188
-     - top whole run, fifth pass
-   * - re_top ``sens_clk``
-     - registers, sensor
-     - 297 to 361
-     - 186 to 231
-     - top whole run, fifth pass
+   * - Clock
+     - Port registers
+     - Mean arrival SS, TT, FF (ps)
+     - Farthest from the mean SS, TT, FF (ps)
+     - Limit (ps)
+   * - ``clk``
+     - 415
+     - 545.5, 417.7, 343.8
+     - 33.4, 24.3, 20.2
+     - 55.6
+   * - ``hclk``
+     - 1,038
+     - 277.1, 203.3, 164.7
+     - 26.4, 19.5, 15.0
+     - 166.7
+   * - ``sens_clk``
+     - 1
+     - 305.7, 232.2, 191.8
+     - 7.6, 9.1, 9.7
+     - 2,000
+
+The worst transition at a register's clock pin is 46.0 ps at TT
+(u_sens_rst_sync.u_sync.meta), and none of the 7,713 clock pins exceeds the
+60 ps limit (same records).
+
+No committed record gives the insertion delay from each clock port to every
+sink, minimum to maximum by sink group, on the released top. ``make
+clock-report`` ran in the ninth pass's own checks, but the record keeps only
+its end lines (runs/own_checks_ninth_pass.txt). The last committed tables of
+it are of the fifth pass's routed top (runs/own_checks_fifth_pass.txt), a
+different layout, and are not repeated here.
 
 Resets
 ------
@@ -319,31 +355,31 @@ macro is on no chain.
      - scan_in and scan_out [4k+3:4k], wired through the top to chains 0 to
        3 of u_lane k
      - clk
-     - 1,972, 1,973, 1,973 and 1,973 in every lane (routed lane, ``make
-       scan-shift``)
+     - 1,979, 1,962, 1,982 and 1,970 in every lane
    * - 16, 17
      - scan_in and scan_out [16], [17]
      - clk
-     - set by the final top
+     - 3,283 and 3,284
    * - 18
      - scan_in and scan_out [18]
      - hclk
-     - set by the final top
+     - 1,057
    * - 19
      - scan_in and scan_out [19]
      - sens_clk
-     - set by the final top
+     - 33
 
-Chains 16 to 19 are stitched in the top's flow, so their lengths are known
-only from a final top. ``make scan-shift`` shifts a pattern through every
-chain of the final netlists.
+Chains 16 to 19 are stitched in the top's flow. The lengths are those that
+``make scan-shift`` traced and shifted a pattern through on the released
+netlists, through the lock-up latches (runs/own_checks_ninth_pass.txt).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are its M9 straps,
-2 um wide with a VDD and a VSS strap in every 10.8 um, over the whole core of
-the L. Below them the grid runs as follows.
+The block has one supply pair, VDD and VSS. Its supply pins are its M9
+straps, 2 um wide with a VDD and a VSS strap in every 7.2 um, over the whole
+core of the L. Below them the grid runs as follows
+(flow/scripts/pdn_top.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -389,55 +425,172 @@ point and straps serve (about 0.8% for the mesh and 0.2% for the straps).
      - Run
    * - re_lane
      - 1%
-     - 0.37% (2.62 mV), pass
-     - ``signoff run signoff/re_lane.toml`` on the routed lane, flow of
-       commit 85b22e6 (runs/signoff_re_lane_fifth_pass.txt)
+     - 0.37% (VDD, 2.62 mV) and 0.37% (VSS, 2.57 mV) at a line SRAM, pass
+     - the lane's whole run (runs/signoff_re_lane_seventh_pass.txt) and
+       the ninth pass's (runs/signoff_re_lane_ninth_pass.txt)
    * - re_top
      - 2%
-     - 1.58% (VDD) and 1.66% (VSS) at u_lane2, pass, with M8 and M9 straps
-       of 2 um every 7.2 um (fourth pass: 3.04% with straps every 10.8 um
-       and a pile of clock buffers at the hub's north edge)
-     - ``signoff run signoff/re_top.toml`` on the fifth pass's routed top,
-       flow of commit 5ecad1d (runs/signoff_re_top_fifth_pass.txt)
+     - 1.58% (VDD, 11.0 mV) and 1.66% (VSS, 11.6 mV) at u_lane2, pass
+     - the top's whole run (runs/signoff_re_top_eighth_pass.txt) and the
+       ninth pass's (runs/signoff_re_top_ninth_pass.txt)
    * - subsystem
      - 3%
      - at most 1.66% + 0.37% = 2.03% at a lane's cells, pass
-     - the two runs above
+     - the runs above
    * - sensor supply pins
      - 1%
      - 0.038% (VDD) and 0.052% (VSS)
-     - ``make sensor-ir`` on the same top run (runs/own_checks_fifth_pass.txt)
+     - ``make sensor-ir`` on the top's ninth-pass run
+       (runs/own_checks_ninth_pass.txt)
 
 The analysis counts each lane at its own sign-off run's workload power
 (30.77 mW), and the macros at the specification's analysis figures: 1.1 mW
-per 256x64 SRAM, 0.7 mW per 128x64 SRAM and 0.2 mW for the sensor.
+per 256x64 SRAM, 0.7 mW per 128x64 SRAM and 0.2 mW for the sensor. Both
+release runs pass the IR check as well
+(runs/signoff_re_lane_release_seventh_pass.txt,
+runs/signoff_re_top_release_eighth_pass.txt).
+
+The block draws 165.9 mW on the sign-off workload at TT, the four lanes at
+30.77 mW each included, and 6.0 mW of it is in the top's clock network
+(runs/signoff_re_top_eighth_pass.txt, its figures line). No committed record
+of the released top splits the rest between the macros and the top's own
+cells. On the fifth pass's routed top the split was 152.8 mW in the macros
+and 13.1 mW in the top's own cells (runs/signoff_re_top_fifth_pass.txt).
 
 Routing layers
 --------------
 
 The lanes own M1 to M6 over their area. A lane routes its signals on M2 to
-M6, and its abstract obstructs M1 to M6 except margins of 1.08 um at its west
-and east edges and about 1 um at its north edge, where the routed lane has no
-shape. The top routes signals on M2 to M7 and crosses a lane on M7 only. M7
-also carries the top's straps that feed the lanes, and M8 and M9 carry supply
-straps and nothing else. Every lane pin is on M5 on the lane's south edge, so
-the top reaches the pins from the south strip and from the channels.
+M6, and its abstract obstructs M1 to M6 except narrow margins at its west,
+east and north edges, where the routed lane has no shape. The top routes
+signals on M2 to M7 and crosses a lane on M7 only, and sign-off finds no net
+above M7 on the released top (runs/signoff_re_top_ninth_pass.txt). M7 also
+carries the top's straps that feed the lanes, and M8 and M9 carry supply
+straps and nothing else. Every lane pin is on M5 on the lane's south edge,
+so the top reaches the pins from the south strip and from the channels.
 
 Sensor
 ------
 
 The sensor ``u_tsens`` (24 x 18 um, R0) stands at (338.544, 79.92) in the
 middle of the sensor column. Its keep-out is the 4 um ring around it, from
-(334.544, 75.92) to (366.544, 101.92). Inside it the rows are cut, a placement
-blockage keeps every cell out, and routing obstructions on M1 to M4 keep every
-signal at M5 or above. The rest of the column and the rows under the notch
-have no cells at all. The sensor's signal pins are on M5: ``ref_clk`` and
-``alarm`` on its west edge, ``enable``, ``code_valid`` and ``code`` on its
-south edge. Its supply pins are two M6 bars per rail, and the halo keeps the
-top's M5 and M6 straps away from them, so that the sensor is fed only by its
-own M7 straps from the feed point above it. ``temp_alarm`` runs from the
-sensor's alarm pin to the west edge with no logic. ``make check-final`` holds
-the final top to the keep-out.
+(334.544, 75.92) to (366.544, 101.92). Inside it the rows are cut, a
+placement blockage keeps every cell out, and routing obstructions on M1 to
+M4 keep every signal at M5 or above. The rest of the column and the rows
+under the notch have no cells at all. The sensor's signal pins are on M5:
+``ref_clk`` and ``alarm`` on its west edge, ``enable``, ``code_valid`` and
+``code`` on its south edge. Its supply pins are two M6 bars per rail, and
+the halo keeps the top's M5 and M6 straps away from them, so that the sensor
+is fed only by its own M7 straps from the feed point above it.
+``temp_alarm`` runs from the sensor's alarm pin to the west edge with no
+logic. ``make check-final`` holds the final top to the keep-out, and on the
+released top it finds no instance within 4 um of the sensor and no signal
+wire below M5 over the sensor or its halo (runs/own_checks_ninth_pass.txt).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels and the sensor into
+build/handoff, with MANIFEST.csv giving each file's size, checksum, commit,
+tree state, database, stage log, other inputs and writer. For release 1.0 it
+wrote 33 files from the released layouts
+(runs/handoff_manifest_eighth_pass.txt), at commit 1a93043 with
+runs/signoff.csv changed, so every row says ``dirty``. ``make release`` now
+runs the sign-off build and then ``make handoff`` from a clean tree, and the
+manifest says ``clean`` only when nothing but runs/signoff.csv, which the
+release runs record, has changed since the command started.
+
+.. list-table:: Files of each level (re_lane, re_top)
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - the final layout, the flow's merged GDS
+   * - ``NAME.v``
+     - the final netlist (in re_top the lanes are instances of re_lane)
+   * - ``NAME.spef``
+     - the flow's extraction, which serves SS, TT and FF alike because the
+       kit has one set of extraction rules
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing views, written by write_timing_model with the derates folded
+       in (flow/scripts/write_views.tcl, see below)
+   * - ``NAME.lef``
+     - the abstract (re_top's as given under Outline)
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc`` and ``constraints/``
+     - the committed mode constraints with the files they source
+   * - ``NAME_func_resolved.sdc``, ``NAME_shift_resolved.sdc``
+     - self-contained mode constraints for a receiver without the sign-off
+       command, whose SDC procedures the committed files source, written by
+       write_sdc at the slow corner with every port budget's reference pin
+       by name, and read back by sta on the handed-off netlist
+
+The sensor's LEF, its three Liberty views and its behavioural model come
+with their note (doc/sensor_views.rst).
+
+Each timing view is written by a tool run of its own corner, with only that
+corner's Liberty loaded, from the final database and its extraction. Clocks
+are propagated with a source latency of 0, so the arcs contain the block's
+own clock insertion, and the chip's latency to the block's clock pin adds to
+it. The views are written without the ports' driving cell (for re_top, from
+a copy of its functional SDC without the set_driving_cell line) and at an
+ideal transition at each input, so they give no account of a slow edge at a
+pin. The block was closed with a BUFx2_ASAP7_75t_R driving each input, and
+the chip should deliver edges of that order. ``scan_en`` is left free, so
+the views keep the scan arcs for the shift mode. Paths through the SRAMs and
+the sensor are estimates (see Estimates).
+
+On-chip variation in the timing views
+-------------------------------------
+
+The constraints derate cells and wires by 5% early and late, and the SRAMs
+and the sensor by 10% (constraints/re_derate.tcl). write_timing_model sets
+these derates aside, so the model it writes is that of underated paths. The
+view writer therefore times every arc of the model again in the same
+session, once with the derates and once without, and moves the arc by the
+difference (flow/scripts/view_derates.tcl and
+flow/scripts/fold_view_derates.py). Each view says so in a comment after its
+library line.
+
+.. list-table:: What a view's arcs carry
+   :header-rows: 1
+
+   * - Arc
+     - Content
+   * - setup (every corner)
+     - late data path and early clock path inside the block
+   * - hold (every corner)
+     - early data path and late clock path inside the block
+   * - clock to output, slow and typical views
+     - the block's late arrival divided by 1.05
+   * - clock to output, fast view
+     - the block's early arrival divided by 0.95
+   * - clock tree path (insertion for the parent's tree builder)
+     - underated, as written by write_timing_model
+
+A clock-to-output arc is a cell delay, which the parent derates like any
+other, so the instance must get the same uniform derate as every cell
+(``set_timing_derate -cell_delay -early 0.95 -late 1.05``, which
+constraints/re_derate.tcl applies to every instance). The arc then equals
+the block's own derated arrival, with the SRAMs' and the sensor's 10% inside
+it. A check arc is not touched by a cell-delay derate, so it carries the whole
+difference. Only one delay table can stand between a clock and an output, so
+the slow view is exact for setup and the fast view for hold. Hold read from
+the slow view and setup read from the fast one differ from the block's own
+timing by the spread between its longest and shortest path to the output,
+which is close to zero because every output is registered. The fold stops
+the view writer when an arc has no row, a row no arc, a check would be
+loosened, or a clock-to-output arc would move against its corner
+(scripts/fold_view_selftest.sh on tests/cases/view_fold).
+
+Release 1.0's views carried no derate. There the derates took 10.4 to
+13.2 ps of hold at FF and 18.0 to 24.3 ps of setup at SS at the lane's 87
+timed inputs (runs/diagnostics_ninth_pass.txt, section 1), and the top kept
+a 15 ps hold margin at every lane input (ECO step lanehold; 10 flops swapped
+on the released top, runs/eco_top_eighth_pass.txt). The rebuilt top drops
+that step. ``make boundary-timing`` sets the top's own timing at every lane
+pin against flat timing, setup at SS and hold at FF in both modes, and fails
+above 2 ps.
 
 Estimates
 ---------

@@ -98,24 +98,19 @@ worse than the top's own timing did: +8.87 ps against -2.38 ps at u_lane2's
 lfin_data[7], with a hold requirement of 115.37 ps after the lane's clock pin
 in the view and the capture flop 175.4 ps after that pin in flat timing
 (runs/flat_timing_seventh_pass.txt, runs/diagnostics_eighth_pass.txt). The
-view leaves out the on-chip-variation derates (write_timing_model writes
-the same view with and without them; runs/diagnostics_eighth_pass.txt,
-section 8), which flat timing puts on the lane's own clock and data paths.
-Timed with and without them on the routed lane, they take 11.05 ps of hold
-at lfin_data[7], against the measured gap of 11.25 ps, and 10.4 to 13.2 ps
-at the lane's inputs at FF; setup at SS loses 18.0 to 24.3 ps the same way
-(make view-derate-delta, runs/diagnostics_ninth_pass.txt). Added to the
-fast view's hold arcs (scripts/fold_view_derates.py), they bring the top's
-own hold at the 20 lfin_data endpoints to within -0.40 to +0.57 ps of flat
-timing's on the same layout, where the shipped view reads 10.6 to 11.6 ps
-better (section 4 of that record). The shipped views do not carry them
-yet, since new views mean building the top again. The top therefore keeps 15 ps of hold at
-every lane input by its own timing: its last ECO round puts the flop that
-launches a lane input's worst hold path on a slower threshold voltage when
-the input reads less (step lanehold; on the eighth pass's top, 10 flops of
-u_fin for u_lane2's lfin_data, each from L to R, 6.5 to 6.9 ps each;
-runs/eco_top_eighth_pass.txt). A chip team that builds its own top should
-keep the same margin, or time the boundary flat.
+view left out the on-chip-variation derates, which flat timing puts on the
+lane's own clock and data paths. Timed with and without them on the routed
+lane, they take 11.05 ps of hold at lfin_data[7], against the measured gap
+of 11.25 ps, 10.4 to 13.2 ps at the lane's inputs at FF, and 18.0 to
+24.3 ps of setup at SS (runs/diagnostics_ninth_pass.txt). Release 1.0's top
+therefore kept 15 ps of hold at every lane input by its own timing (ECO step
+lanehold; on the eighth pass's top, 10 flops of u_fin for u_lane2's
+lfin_data, each from L to R; runs/eco_top_eighth_pass.txt).
+
+The views now carry the derates (doc/integration.rst, On-chip variation in
+the timing views), so the top's own timing at a lane pin follows flat
+timing's and the top keeps no margin of its own there. ``make
+boundary-timing`` checks that the two agree within 2 ps at every lane pin.
 
 Check against the placed top
 ----------------------------

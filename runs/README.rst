@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slack is at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates; before the clock tree it
-is with ideal clocks and placement parasitics. Hold is not repaired before
-the clock tree, overflow and DRC need routing, so those columns are empty
-until then.
+Every run that decided something has a record beside this table, and
+history.rst tells what each pass changed and why, with release 1.0 and the
+runs behind its figures. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates; before the clock tree it is with ideal clocks and placement
+parasitics. Hold is not repaired before the clock tree, overflow and DRC
+need routing, so those columns are empty until then.
 
 Commit names in the third-pass records. The third pass's records name the
 commits its runs were made at (0526f3d and 6c7c9fc for the RTL; 5321d68,
