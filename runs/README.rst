@@ -493,6 +493,16 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, 0 in sign-off's check, deck clean
      - 5,202
      - ninth_pass.rst, signoff_re_top_ninth_pass.txt, own_checks_ninth_pass.txt, flat_timing_ninth_pass.txt
+   * - make signoff THREADS=14 with stage keys, clean clone of commit 43d53e7, empty build folder: the lane, views with the derates folded in; stopped in the top's placement and resumed from a fresh clone
+     - re_lane
+     - ECO stage and views; netlist and DEF byte-identical to release 1.0's lane; sign-off not finished
+     - +26.3
+     - 0
+     - +9.6 (FF)
+     -
+     - 0 from the router
+     -
+     - tenth_pass.rst, eco_tenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

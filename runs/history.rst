@@ -181,3 +181,15 @@ ECO stage's decisions are unchanged (runs/diagnostics_ninth_pass.txt,
 sections 2 and 3), and the one-command run was not repeated at the head. CI
 on clean clones of b9becf1, cbcc0b7 and 1ce1aa1 passed in about 15 minutes
 (runs/ci_ninth_pass.txt).
+
+Tenth pass
+----------
+
+Release 1.1 started: the views carry the derates, stages are keyed to the
+content of their inputs, the lane's sign-off runs beside the top, ``make
+release`` adds the hand-off, and the top's ECO stage has three rounds. The
+lane was built again under the keyed flow with release 1.0's layout, its
+views were written with the derates, and the command resumed from a fresh
+checkout after a stop (runs/tenth_pass.rst). The top is not built on the
+new views yet.
+

@@ -78,8 +78,11 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   clock net's new driver stands halfway to its loads, stages are kept while
   the content of their inputs is unchanged, the lane's sign-off runs beside
   the top's build, and `make release` adds the hand-off with a clean
-  manifest. None of this has yet run through to sign-off on the design, so
-  every figure above is release 1.0's.
+  manifest. The lane was built again under it with release 1.0's layout
+  and new views, and the keyed command resumed after a stop from a fresh
+  checkout (runs/tenth_pass.rst). The top has not been built on the new
+  views, nothing of release 1.1 is signed off, and every figure above is
+  release 1.0's.
 - The one-command run was not repeated at the head. Later commits change
   eco.tcl, whose decisions dry runs show unchanged
   (runs/diagnostics_ninth_pass.txt, sections 2 and 3), and diagnostic
