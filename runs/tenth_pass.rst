@@ -21,7 +21,7 @@ the same (654, 107 and 22), its ECO table repeats the release's rows
 DEF are byte-identical (f189c16f0bd5, fabd20eae149). The 6_1_fill summary
 line after the ECO stage's finish reads dfa476989484 where the ninth pass
 read 9b558218e7ba; with the netlist and DEF equal, this was not traced. The
-lane's detailed routing took about 80 minutes on this machine, against 36
+lane's detailed routing took 71 minutes (4,278 s) on this machine, against 36
 in the ninth pass.
 
 Derates in the views
@@ -66,7 +66,7 @@ derate is applied; flat timing, which the own checks run, covered it
 built on these views sees it in its own timing.
 
 Before the routed lane existed, the fold ran on the lane's placed database
-with ideal clocks (shifts of 0.4 to 2.4 ps at FF). That first run wrote its
+with ideal clocks (shifts of 0.4 to 2.4 ps at FF, runs/eco_tenth_pass.txt). That first run wrote its
 views under the name of an input port, because the derate script reused the
 view writer's variable for the design's name; the script was fixed before
 it was committed.
@@ -94,8 +94,9 @@ Runs that failed or were stopped
   Two runs in one build folder upset each other through the rebase, which
   the keyed flow does not guard against.
 - Between about 13:34 and 14:31 a self-test of the stage keys in /tmp
-  started itself recursively (1,780 processes, 22 GB), through the make
-  database read that computes a key; stages.py now stops when called from
+  started itself recursively (about 1,780 processes and 22 GB of memory,
+  runs/eco_tenth_pass.txt), through the make database read that computes a
+  key; stages.py now stops when called from
   inside that read. The machine's stage times before 14:31 are slower for
   it.
 - A lane build in a clone with release 1.0's Makefile reached detailed

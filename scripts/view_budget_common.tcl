@@ -192,3 +192,19 @@ proc check_time_unit {} {
     finish "the session's time unit is [sta::time_ui_sta 1.0] s, not 1 ps"
   }
 }
+
+# Settings shared by both sessions: out, level, corner and work as globals
+proc session_start {} {
+  global out level corner work
+  set out [setting VIEW_BUDGET_OUT ""]
+  if {$out eq ""} {
+    puts "FAIL: VIEW_BUDGET_OUT names no file for the results"
+    exit 1
+  }
+  set level [setting VIEW_BUDGET_LEVEL ""]
+  set corner [setting VIEW_BUDGET_CORNER ""]
+  set work [setting VIEW_BUDGET_WORK [file dirname $out]]
+  sta::set_thread_count [setting VIEW_BUDGET_THREADS 2]
+  if {$corner ni {SS FF}} { finish "the corner is '$corner', not SS or FF" }
+  if {$level ni {re_lane re_top}} { finish "the level is '$level', not re_lane or re_top" }
+}

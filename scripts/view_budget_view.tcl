@@ -4,17 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 source scripts/view_budget_common.tcl
 
-set out [setting VIEW_BUDGET_OUT ""]
-if {$out eq ""} {
-  puts "FAIL: VIEW_BUDGET_OUT names no file for the results"
-  exit 1
-}
-set level [setting VIEW_BUDGET_LEVEL ""]
-set corner [setting VIEW_BUDGET_CORNER ""]
-set work [setting VIEW_BUDGET_WORK [file dirname $out]]
-sta::set_thread_count [setting VIEW_BUDGET_THREADS 2]
-if {$corner ni {SS FF}} { finish "the corner is '$corner', not SS or FF" }
-if {$level ni {re_lane re_top}} { finish "the level is '$level', not re_lane or re_top" }
+session_start
 
 # Inputs
 set view [setting VIEW_BUDGET_VIEW ""]

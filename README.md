@@ -87,8 +87,8 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   up to 18.7 ps of setup at SS and 3.1 ps of hold at FF for each port group
   (scripts/view_budget_check.sh, runs/view_budget_tenth_pass.txt). The views
   are written at an ideal edge on clk, where the lane's own timing has the
-  BUFx2 driver's 90 to 99 ps edge at SS, which slows its first clock buffer
-  by about 15 ps. The check is not yet in a make target.
+  BUFx2 driver's 90 to 99 ps edge at SS, which slows the lane's first clock
+  buffers. The check is not yet in a make target.
 - The one-command run was not repeated at the head. Later commits change
   eco.tcl, whose decisions dry runs show unchanged
   (runs/diagnostics_ninth_pass.txt, sections 2 and 3), and diagnostic
