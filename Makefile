@@ -209,6 +209,10 @@ top-eco-final: $(LANE_VIEWS)/re_lane.lef
 # The views are written beside the old ones and replace only those whose content changed, so that
 # the top, whose synthesis reads the lane's Liberty, is not made again for views that are the same.
 LANE_VIEW_SOURCE ?= 6_final
+# The edge at the lanes' clock pins that the top's tree delivers: 18.2 to 18.7 ps at SS and 12.1 to
+# 12.8 ps at FF (runs/lane_pin_clock_fifth_pass.txt, the top's tap buffers 3 um from each pin); the
+# typical edge lies between them and was not measured. make lane-pin-clock reads it on the routed top.
+LANE_VIEW_CLOCK_EDGE ?= slow:18.5 typical:15.5 fast:12.5
 lane-views:
 	$(STAGES_THROUGH) re_lane lane-views
 
@@ -219,7 +223,8 @@ lane-views-write:
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS)/new \
 	    VIEW_SPEF=$(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_RESULTS)/6_final.spef) \
-	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc 'VIEW_CLOCK_EDGE=$(LANE_VIEW_CLOCK_EDGE)' \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/new/re_lane.gds; fi
 	for file in $(LANE_VIEWS)/new/*; do \

@@ -28,6 +28,8 @@ handoff-run:
 # A level's views: $(1) design, $(2) results, $(3) stage logs, $(4) the ORFS command's variable,
 # $(5) the SDC for the timing views, $(6) a variable of further ORFS arguments, $(7) further inputs,
 # $(8) a variable naming the macro views that a corner reads (by the shell's corner and name).
+# The views are timed from the edge that the specification's port driver (the driving cell of the
+# level's functional SDC) gives at the clock port, which a probe session measures on the database.
 # Every file written gets a row for the manifest: file, database, stage log, other inputs, how it was written.
 # The kit has one set of extraction rules, so the flow's single SPEF serves SS, TT and FF alike.
 define handoff_level
@@ -58,6 +60,7 @@ define handoff_level
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  $($(4)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(5) \
+	    VIEW_CLOCK_EDGE=sdc VIEW_EDGE_SDC=$(ROOT)/constraints/$(1)_func.sdc \
 	    VIEW_DIR=$(HANDOFF)/$(1) LOG_DIR=$(HANDOFF_LOGS)/$(1) RUN_LOG_NAME_STEM=views_$$corner $($(6)) || exit 1; \
 	  sed -e "1s/^library ($(1)_$$corner)/library ($(1)_$$name)/" $(HANDOFF)/$(1)/$(1)_$$corner.lib \
 	    > $(HANDOFF)/$(1)/$(1)_$$name.lib || exit 1; \

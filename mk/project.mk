@@ -69,7 +69,8 @@ ci-early:
 # Own checks on the final netlists and layouts
 .PHONY: scan-shift scan-shift-selftest flat-timing flat-timing-selftest check-final clock-report clock-nets lane-pin-clock boundary-timing sensor-ir signoff signoff-lane signoff-top \
         signoff-lane-run signoff-top-run release top-abstract top-abstract-run top-abstract-selftest eco-selftest \
-        own-checks own-checks-run stage-keys-selftest fold-view-selftest boundary-timing-selftest
+        own-checks own-checks-run stage-keys-selftest fold-view-selftest boundary-timing-selftest \
+        view-budget view-budget-selftest
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --full --jobs $(THREADS)
@@ -134,8 +135,30 @@ signoff:
 RELEASE_TREE = $(BUILD)/release_tree_start
 release:
 	$(ROOT)/flow/tree_state.sh start $(RELEASE_TREE) --clean
-	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
-	$(MAKE) handoff TREE_START=$(RELEASE_TREE)
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS='--release --record' || status=1; \
+	$(MAKE) handoff TREE_START=$(RELEASE_TREE) || status=1; \
+	$(MAKE) view-budget || status=1; \
+	exit $$status
+
+# Each level's hand-off views under the specification's port budgets against the level's own timing
+# on its routed database, each port group's setup at SS and hold at FF within 2 ps
+# (scripts/view_budget_check.sh); after make handoff. The self-test runs the check's bad inputs on
+# the lane's slow view.
+VIEW_BUDGET_OUT = $(BUILD)/view_budget
+view-budget:
+	status=0; \
+	for level in re_lane re_top; do \
+	  for pair in SS:ss FF:ff; do \
+	    VIEW_BUDGET_THREADS=4 $(ROOT)/scripts/view_budget_check.sh $$level $${pair%:*} \
+	      $(HANDOFF)/$$level/$${level}_$${pair#*:}.lib $(VIEW_BUDGET_OUT)/$${level}_$${pair%:*} || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+view-budget-selftest:
+	VIEW_BUDGET_THREADS=4 $(ROOT)/tests/cases/view_budget/selftest.sh re_lane SS $(HANDOFF)/re_lane/re_lane_ss.lib \
+	  $(VIEW_BUDGET_OUT)/selftest
 
 # The top's routed database takes the lane's shipped abstract when only its obstructions differ
 # (a top built on the lane's tree-stage views); the finish stage then runs again. It reads the

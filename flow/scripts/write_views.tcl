@@ -1,7 +1,8 @@
 # Timing view of one corner (VIEW_CORNER) and the abstract LEF of a placed or built block
 # (VIEW_SOURCE), with the routed block's parasitics when VIEW_SPEF names them. Only that corner's
 # Liberty is loaded: with several, every view gets the slow corner's clock-to-output. The view
-# carries the constraints' derates (view_derates.tcl).
+# carries the constraints' derates (view_derates.tcl) and is timed from the clock edge that the
+# parent delivers (VIEW_CLOCK_EDGE).
 set corner $::env(VIEW_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -10,22 +11,107 @@ foreach library $libraries {
 }
 read_db $::env(VIEW_SOURCE)
 
+proc read_parasitics {} {
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    report_parasitic_annotation
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  }
+}
+
+# Ports that a clock is defined on
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if {$port ne ""} {
+        lappend ports $port
+      }
+    }
+  }
+  return $ports
+}
+
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
+
+# Probe session (VIEW_EDGE_PROBE names its output): the edge at each clock port with the driving
+# cell of the level's own constraints (VIEW_EDGE_SDC), one line a port.
+if {[info exists ::env(VIEW_EDGE_PROBE)]} {
+  read_sdc [expr {[info exists ::env(VIEW_EDGE_SDC)] ? $::env(VIEW_EDGE_SDC) : $::env(VIEW_SDC)}]
+  read_parasitics
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set sink [open $::env(VIEW_EDGE_PROBE) w]
+  foreach port [clock_ports] {
+    puts $sink [list [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall] \
+      [get_property $port slew_min_rise] [get_property $port slew_min_fall]]
+  }
+  close $sink
+  exit
+}
+
 # The views are read without the ports' driving cell, which write_timing_model would add to every
 # arc, and keep the scan arcs for the top's shift mode.
 set ::timing_views 1
-set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 read_sdc $::env(VIEW_SDC)
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
-  report_parasitic_annotation
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+read_parasitics
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Clock edge. Without a driving cell the clock port has an ideal edge, and the level's first clock
+# buffer is then faster than at any real edge (BUFx24 at SS: 6.8 ps faster than at an 18 ps edge),
+# which shifts every arc. VIEW_CLOCK_EDGE gives the edge that the parent delivers, as
+# corner:ps pairs, or 'sdc' for the edge that the driving cell of VIEW_EDGE_SDC gives at the
+# port's own load (a probe session of this script measures it).
+if {![info exists ::env(VIEW_CLOCK_EDGE)] || $::env(VIEW_CLOCK_EDGE) eq ""} {
+  utl::error FLW 1035 "VIEW_CLOCK_EDGE is not set: the views need the clock edge that the parent delivers."
+}
+set ports [clock_ports]
+if {[llength $ports] == 0} {
+  utl::error FLW 1036 "No clock of $::env(DESIGN_NAME) is defined on a port."
+}
+if {$::env(VIEW_CLOCK_EDGE) eq "sdc"} {
+  set probe $::env(LOG_DIR)/views_${corner}_edge.txt
+  file delete $probe
+  set command [list env VIEW_EDGE_PROBE=$probe [info nameofexecutable] -no_init -no_splash -exit [info script]]
+  if {[catch {exec {*}$command >& $::env(LOG_DIR)/views_${corner}_edge.log} message] || ![file exists $probe]} {
+    utl::error FLW 1037 "The clock edge probe failed ($::env(LOG_DIR)/views_${corner}_edge.log): $message"
+  }
+  set source [open $probe]
+  set lines [split [string trim [read $source]] "\n"]
+  close $source
+  if {[llength $lines] != [llength $ports]} {
+    utl::error FLW 1038 "The clock edge probe gave [llength $lines] ports for [llength $ports]."
+  }
+  foreach line $lines {
+    lassign $line name max_rise max_fall min_rise min_fall
+    foreach value [list $max_rise $max_fall $min_rise $min_fall] {
+      if {![string is double -strict $value] || $value <= 0} {
+        utl::error FLW 1039 "The clock edge probe gave no edge at $name: $line"
+      }
+    }
+    set_input_transition -rise -max $max_rise [get_ports $name]
+    set_input_transition -fall -max $max_fall [get_ports $name]
+    set_input_transition -rise -min $min_rise [get_ports $name]
+    set_input_transition -fall -min $min_fall [get_ports $name]
+    utl::info FLW 1040 [format "Clock edge at %s from the driving cell of the constraints: rise %.1f, fall %.1f ps" \
+      $name $max_rise $max_fall]
+  }
+} else {
+  set edges [dict create {*}[string map {: " "} $::env(VIEW_CLOCK_EDGE)]]
+  if {![dict exists $edges $corner] || ![string is double -strict [dict get $edges $corner]] \
+      || [dict get $edges $corner] <= 0} {
+    utl::error FLW 1041 "VIEW_CLOCK_EDGE ($::env(VIEW_CLOCK_EDGE)) gives no edge for the $corner corner."
+  }
+  set_input_transition [dict get $edges $corner] $ports
+  utl::info FLW 1040 [format "Clock edge at %s from the parent: %.1f ps" [get_full_name $ports] [dict get $edges $corner]]
+}
 
 set name $::env(DESIGN_NAME)
 set plain_view $::env(LOG_DIR)/views_${corner}_plain.lib
