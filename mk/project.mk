@@ -212,7 +212,7 @@ lane-pin-clock:
 	for corner in slow fast; do \
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/lane_pin_clock.tcl CLOCK_CORNER=$$corner \
 	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    RUN_LOG_NAME_STEM=lane_pin_clock_$$corner || exit 1; \
+	    'VIEW_CLOCK_EDGE=$(LANE_VIEW_CLOCK_EDGE)' RUN_LOG_NAME_STEM=lane_pin_clock_$$corner || exit 1; \
 	done
 
 # The top's own timing at every lane pin, against the lanes' views as sign-off reads them, set
