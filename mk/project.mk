@@ -93,8 +93,10 @@ flat-timing-selftest:
 # if any did.
 # An ECO stage that cannot route leaves the finished level as it was; sign-off then judges that,
 # and the target still fails.
-# SIGNOFF_FLAGS='--release --record' makes the sign-off runs release runs (make release).
-SIGNOFF_FLAGS ?=
+# SIGNOFF_RELEASE=1 (make release) makes each level's sign-off two whole runs: one with --record,
+# which writes the level's figures to runs/signoff.csv, then the release run (--release), whose
+# record check compares its figures with them. signoff refuses --record in a release run.
+SIGNOFF_RELEASE ?=
 SIGNOFF_LANE_JOBS ?= 8
 signoff-lane:
 	$(STAGES_THROUGH) re_lane signoff-lane
@@ -103,10 +105,12 @@ signoff-top: $(LANE_VIEWS)/re_lane.lef
 	$(STAGES_THROUGH) re_top signoff-top
 
 signoff-lane-run:
-	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(if $(SIGNOFF_RELEASE),--record)
+	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) --release)
 
 signoff-top-run:
-	$(SIGNOFF) run signoff/re_top.toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/re_top.toml -j 8 $(if $(SIGNOFF_RELEASE),--record)
+	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_top.toml -j 8 --release)
 
 # The lane's sign-off needs nothing of the top, so it runs beside the top's stages on four cores,
 # with its output in its own log, printed once the top is done.
@@ -129,14 +133,14 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The whole sign-off build with release runs, then the hand-off, from a clean tree. The release
-# runs are the build's only sign-off runs: a release run is a whole run with the stricter bars.
-# Their --record writes runs/signoff.csv, the one file that may change before the manifest.
+# The whole sign-off build with a recording run and a release run of each level, then the hand-off
+# and the view budget check, from a clean tree. The recording runs write runs/signoff.csv, the one
+# file that may change before the manifest.
 RELEASE_TREE = $(BUILD)/release_tree_start
 release:
 	$(ROOT)/flow/tree_state.sh start $(RELEASE_TREE) --clean
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS='--release --record' || status=1; \
+	$(MAKE) signoff SIGNOFF_RELEASE=1 || status=1; \
 	$(MAKE) handoff TREE_START=$(RELEASE_TREE) || status=1; \
 	$(MAKE) view-budget || status=1; \
 	exit $$status

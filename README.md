@@ -125,7 +125,7 @@ Icarus Verilog 13, KLayout and Python 3.11.
 | `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins | `make top-abstract-selftest` moves one pin |
 | `make signoff` | both levels from the committed files to GDS with the ECO stages, the sign-off command on each (the lane's beside the top's build), then `make own-checks`; every stage is kept while the content of its inputs is unchanged, so the same command resumes where it stopped | `make stage-keys-selftest` (eight broken copies of flow/stages.py, tests/cases/stage_keys) |
 | `make stage-status` | which stages the next `make signoff` keeps and which it redoes, and why | |
-| `make release` | from a clean tree, `make signoff` with release runs (`--release --record`), then `make handoff` | a changed file (flow/tree_state.sh, in the stage-keys self-test) |
+| `make release` | from a clean tree, `make signoff` with two whole sign-off runs of each level, the first with `--record` (runs/signoff.csv), the second with `--release`; then `make handoff` and `make view-budget` | a changed file (flow/tree_state.sh, in the stage-keys self-test) |
 | `make scan-shift` | scan shift through every chain of the final netlists | `make scan-shift-selftest`: a cut chain and a held SE |
 | `make flat-timing` | flat timing of the subsystem, func and shift at SS and FF, with the proof of the functional mode's scan-input exception | `make flat-timing-selftest`: a missing and a truncated SPEF, the lane's module renamed, scan_en released in func, a scan input into a D pin (tests/cases/flat_timing, runs/flat_timing_selftest.txt) |
 | `make check-final` | lane placement utilisation (on the placed lane, the routed figure beside it), SLVT share, channels, sensor halo | tests/cases/own_final_bad_top.tcl; for the utilisation, the lane's database after the tree (4_cts.odb, 57.8%) |
