@@ -108,9 +108,11 @@ signoff-lane-run:
 	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(if $(SIGNOFF_RELEASE),--record)
 	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) --release)
 
+# Nothing else runs beside the top's sign-off, so it takes the machine's cores.
+SIGNOFF_TOP_JOBS ?= 14
 signoff-top-run:
-	$(SIGNOFF) run signoff/re_top.toml -j 8 $(if $(SIGNOFF_RELEASE),--record)
-	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_top.toml -j 8 --release)
+	$(SIGNOFF) run signoff/re_top.toml -j $(SIGNOFF_TOP_JOBS) $(if $(SIGNOFF_RELEASE),--record)
+	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_top.toml -j $(SIGNOFF_TOP_JOBS) --release)
 
 # The lane's sign-off needs nothing of the top, so it runs beside the top's stages on four cores,
 # with its output in its own log, printed once the top is done.
