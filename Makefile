@@ -213,6 +213,9 @@ LANE_VIEW_SOURCE ?= 6_final
 # 12.8 ps at FF (runs/lane_pin_clock_fifth_pass.txt, the top's tap buffers 3 um from each pin); the
 # typical edge lies between them and was not measured. make lane-pin-clock reads it on the routed top.
 LANE_VIEW_CLOCK_EDGE ?= slow:18.5 typical:15.5 fast:12.5
+# Data input edges (ps) over which every view's check arcs are tabled; the lanes' inputs in the top
+# see 11 to 245 ps at SS (runs/boundary_eleventh_pass.txt).
+VIEW_INPUT_SLEWS ?= 5 10 20 40 80 160 320
 lane-views:
 	$(STAGES_THROUGH) re_lane lane-views
 
@@ -224,6 +227,7 @@ lane-views-write:
 	    VIEW_SOURCE=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb VIEW_DIR=$(LANE_VIEWS)/new \
 	    VIEW_SPEF=$(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_RESULTS)/6_final.spef) \
 	    VIEW_SDC=$(ROOT)/constraints/re_lane_func.sdc 'VIEW_CLOCK_EDGE=$(LANE_VIEW_CLOCK_EDGE)' \
+	    'VIEW_INPUT_SLEWS=$(VIEW_INPUT_SLEWS)' \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/new/re_lane.gds; fi

@@ -60,7 +60,7 @@ define handoff_level
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  $($(4)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl VIEW_CORNER=$$corner \
 	    VIEW_SOURCE=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(5) \
-	    VIEW_CLOCK_EDGE=sdc VIEW_EDGE_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+	    VIEW_CLOCK_EDGE=sdc VIEW_EDGE_SDC=$(ROOT)/constraints/$(1)_func.sdc 'VIEW_INPUT_SLEWS=$(VIEW_INPUT_SLEWS)' \
 	    VIEW_DIR=$(HANDOFF)/$(1) LOG_DIR=$(HANDOFF_LOGS)/$(1) RUN_LOG_NAME_STEM=views_$$corner $($(6)) || exit 1; \
 	  sed -e "1s/^library ($(1)_$$corner)/library ($(1)_$$name)/" $(HANDOFF)/$(1)/$(1)_$$corner.lib \
 	    > $(HANDOFF)/$(1)/$(1)_$$name.lib || exit 1; \

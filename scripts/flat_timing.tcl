@@ -412,22 +412,41 @@ proc partition {name} {
   return top
 }
 # The lane pin that a crossing path passes: the first point inside the lane on the way in, the last
-# on the way out. In the lanes' netlist that point is a cell pin on the port's net inside the lane,
-# which carries the port's name; in the view it is the lane's pin itself. Empty when neither holds.
+# on the way out. In the view that point is the lane's pin itself. In the lanes' netlist it is a cell
+# pin on the port's net inside the lane, which mostly carries the port's name; where it does not (a
+# scan output driven straight by its chain's last flop), the lane's pin is the one on the net of the
+# neighbouring point outside the lane. Empty when none of these holds.
 proc boundary_pin {end from to} {
   set lane [expr {$to ne "top" ? $to : $from}]
   set hit ""
+  set outside ""
+  set previous ""
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     if {[partition [get_full_name $pin]] eq $lane} {
       set hit $pin
-      if {$to ne "top"} break
+      if {$to ne "top"} {
+        set outside $previous
+        break
+      }
+      set outside ""
+    } elseif {$hit ne "" && $outside eq ""} {
+      set outside $pin
     }
+    set previous $pin
   }
   if {$hit eq ""} { return "" }
   if {$::lanes_as eq "view"} { return [get_full_name $hit] }
   set name [get_full_name [get_nets -of_objects $hit]]
-  return [expr {[llength [get_pins -quiet $name]] ? $name : ""}]
+  if {[llength [get_pins -quiet $name]]} { return $name }
+  if {$outside eq ""} { return "" }
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $outside]] {
+    set pin_name [get_full_name $pin]
+    if {[string first $lane/ $pin_name] == 0 && [string first / $pin_name [string length $lane/]] < 0} {
+      return $pin_name
+    }
+  }
+  return ""
 }
 proc report_ends {ends options} {
   sta::parse_report_path_options report_checks options full 0

@@ -2,9 +2,10 @@
 # write_timing_model sets the SDC's derates aside, so every arc it writes is that of an underated
 # path. Each arc's paths are timed here as the model writer times them (inputs launched at a clock
 # edge of their own, outputs without load or budget), once with the derates and once without, and
-# fold_view_derates.py moves the arc by the difference. Check arcs take the whole difference.
+# fold_view_derates.py moves the arc by the difference. Check arcs take the whole difference, and
+# become tables over the input's edge (VIEW_EDGE_TABLE).
 # Delay arcs take it less the uniform cell derate, which the instance gets in the parent's own
-# timing like any cell. Writes VIEW_FOLD_TABLE; times in ps.
+# timing like any cell. Writes VIEW_FOLD_TABLE and VIEW_EDGE_TABLE; times in ps.
 
 # Uniform cell derate of the constraints, which the parent applies to the instance
 set derate_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints re_derate.tcl]
@@ -52,7 +53,7 @@ proc clock_pin {clock} {
   return [get_full_name [lindex [get_property $clock sources] 0]]
 }
 
-proc timed_arcs {data_inputs} {
+proc timed_arcs {data_inputs {outputs 1}} {
   set rows [dict create]
   foreach port $data_inputs {
     set name [get_full_name $port]
@@ -74,7 +75,7 @@ proc timed_arcs {data_inputs} {
       }
     }
   }
-  foreach port [all_outputs] {
+  foreach port [expr {$outputs ? [all_outputs] : {}}] {
     set name [get_full_name $port]
     foreach rf {rise fall} {
       foreach end [find_timing_paths -${rf}_to $port -unconstrained -path_delay min_max \
@@ -98,6 +99,30 @@ proc timed_arcs {data_inputs} {
 }
 
 set derated [timed_arcs $data_inputs]
+
+# Input edges. The model writer times every input from an ideal edge, but the first cell inside the
+# block, and a flop's own setup and hold, are slower at a real edge (a lane input 245 ps slow at
+# the top took 85 ps of setup at SS that the scalar arc did not show). Each check arc is therefore
+# timed with the derates at every edge of VIEW_INPUT_SLEWS (ps) as well, and the fold makes it a
+# table over the constrained pin's transition.
+set input_slews [expr {[info exists ::env(VIEW_INPUT_SLEWS)] ? $::env(VIEW_INPUT_SLEWS) : ""}]
+if {[llength $input_slews] < 2} {
+  utl::error FLW 1042 "VIEW_INPUT_SLEWS ($input_slews) must give at least two input edges."
+}
+set previous_slew 0
+foreach slew $input_slews {
+  if {![string is double -strict $slew] || $slew <= $previous_slew} {
+    utl::error FLW 1043 "VIEW_INPUT_SLEWS ($input_slews) must rise from above 0 ps."
+  }
+  set previous_slew $slew
+}
+set derated_at [dict create]
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  dict set derated_at $slew [timed_arcs $data_inputs 0]
+}
+set_input_transition 0 $data_inputs
+
 unset_timing_derate
 set plain [timed_arcs $data_inputs]
 
@@ -142,3 +167,27 @@ foreach key [lsort [dict keys $plain]] {
 }
 close $table
 utl::info FLW 1033 "Derate table of $corner: $rows arcs ([dict size $plain] timed without derates)."
+
+# Input edge table: each check arc's shift from its underated value at the ideal edge, at each edge
+set edges [open $::env(VIEW_EDGE_TABLE) w]
+puts $edges "# Input edge table of $::env(DESIGN_NAME) at the $corner corner, written by flow/scripts/view_derates.tcl"
+puts $edges "# slews $input_slews"
+puts $edges [format "# %-6s %-26s %-10s %-8s %-5s %s" kind pin clock edge data "shift at each slew"]
+set edge_rows 0
+foreach key [lsort [dict keys $plain]] {
+  lassign $key kind pin_name clock edge rf
+  if {$kind ni {setup hold}} {
+    continue
+  }
+  set shifts {}
+  foreach slew $input_slews {
+    if {![dict exists [dict get $derated_at $slew] $key]} {
+      utl::error FLW 1044 "$pin_name: the $kind path to $clock ($rf) is not timed at a $slew ps edge."
+    }
+    lappend shifts [format %.3f [expr {[dict get $plain $key] - [dict get [dict get $derated_at $slew] $key]}]]
+  }
+  puts $edges [format "  %-6s %-26s %-10s %-8s %-5s %s" $kind $pin_name $clock $edge $rf [join $shifts " "]]
+  incr edge_rows
+}
+close $edges
+utl::info FLW 1045 "Input edge table of $corner: $edge_rows check arcs at [llength $input_slews] edges ($input_slews ps)."

@@ -119,8 +119,10 @@ write_timing_model -library_name ${name}_$corner -cell_name $name $plain_view
 
 # On-chip variation
 set ::env(VIEW_FOLD_TABLE) $::env(LOG_DIR)/views_${corner}_derates.txt
+set ::env(VIEW_EDGE_TABLE) $::env(LOG_DIR)/views_${corner}_edges.txt
 source [file join [file dirname [info script]] view_derates.tcl]
 exec python3 [file join [file dirname [info script]] fold_view_derates.py] $plain_view $::env(VIEW_FOLD_TABLE) \
+  --edges $::env(VIEW_EDGE_TABLE) \
   --corner $corner --out $::env(VIEW_DIR)/${name}_$corner.lib >@ stdout
 if {$corner eq "slow"} {
   set lef $::env(VIEW_DIR)/$name.lef
