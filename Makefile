@@ -214,8 +214,8 @@ LANE_VIEW_SOURCE ?= 6_final
 # typical edge lies between them and was not measured. make lane-pin-clock reads it on the routed top.
 LANE_VIEW_CLOCK_EDGE ?= slow:18.5 typical:15.5 fast:12.5
 # Data input edges (ps) over which every view's check arcs are tabled; the lanes' inputs in the top
-# see edges up to 245 ps at SS (runs/boundary_eleventh_pass.txt).
-VIEW_INPUT_SLEWS ?= 5 10 20 40 80 160 320
+# see edges up to 389 ps at SS (the eleventh pass's ECO log, runs/eco_eleventh_pass.txt).
+VIEW_INPUT_SLEWS ?= 5 10 20 40 80 160 320 640
 lane-views:
 	$(STAGES_THROUGH) re_lane lane-views
 
