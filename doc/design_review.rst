@@ -12,7 +12,8 @@ The runs that cover rows L1 to L8 in their latest state were repeated by
 one ``make signoff`` command on a clean checkout in the ninth pass, which
 rebuilt both levels byte for byte and gave the same figures
 (runs/ninth_pass.rst). Rows H1 to H6 come from a review of release 1.0 as
-handed off; none changes the architecture.
+handed off, and H7 and H8 from building release 1.1 (runs/eleventh_pass.rst);
+none changes the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +318,11 @@ handed off; none changes the architecture.
      - The view writer folds the derates into every arc of both levels'
        views at every corner; the top drops its 15 ps lane-input margin.
      - runs/diagnostics_ninth_pass.txt (the loss on release 1.0);
-       ``make fold-view-selftest``; ``make boundary-timing`` and the views'
-       budget check on the rebuilt layouts, not run yet
+       ``make fold-view-selftest``; the boundary comparison on the eleventh
+       pass's routed top before its ECO stage (runs/boundary_eleventh_pass.txt,
+       not the make target, and not yet within 2 ps at every pin);
+       ``make boundary-timing`` and ``make view-budget`` on the release's
+       layouts, not run yet
    * - H2
      - The top's ECO stage repairs hold and picks repeater nets on the
        extraction from before its own reroute, mends the rest with
@@ -331,7 +335,8 @@ handed off; none changes the architecture.
        input wire and its farthest load are equally far.
      - the rebuilt top's ECO table and counts against release 1.0's
        (2,575, 213 and 107 hold buffers, 11 flops on a slower threshold
-       voltage), not run yet
+       voltage), not run yet; the eleventh pass's first top reached the
+       first round only (runs/eco_eleventh_pass.txt)
    * - H3
      - The integration notes said that the top was not signed off and gave
        the fifth pass's clock, port and IR figures.
@@ -352,8 +357,9 @@ handed off; none changes the architecture.
      - ``make release`` runs the sign-off build and the hand-off from a
        clean tree; the manifest says clean only when nothing but
        runs/signoff.csv changed.
-     - ``make stage-keys-selftest`` (tree states); a release run, not run
-       yet
+     - ``make stage-keys-selftest`` (tree states); the lane's recording
+       and release runs under ``make release`` (runs/eleventh_pass.rst);
+       the top's and the hand-off, not run yet
    * - H6
      - A release run does not fit an eight-hour day on a slow machine,
        because a fresh checkout is newer than every result and every stage
@@ -361,5 +367,30 @@ handed off; none changes the architecture.
      - moderate
      - Stages are kept while the content of their inputs is unchanged, and
        the lane's sign-off runs beside the top's build.
-     - ``make stage-keys-selftest``; a resumed run on the design, not run
-       yet
+     - ``make stage-keys-selftest``; ``make release`` resumed from a fresh
+       checkout after a stop in the top's detailed routing, and a one-line
+       change to a top script planned from the top's tree stage
+       (runs/eleventh_pass.rst); the plan also redid the lane's sign-off,
+       whose keys are narrowed since and not yet shown on a build
+   * - H7
+     - The timing views were written at an ideal edge on the clock port,
+       where the block's first clock buffer is faster than in any parent
+       (a BUFx24 at SS: 25.0 ps ideal, 31.9 ps at 18 ps).
+     - moderate
+     - The views take the parent's edge: the top's tree edge for the
+       lane's views for the top, the specification's port driver's edge
+       for the hand-off views, measured by a probe session.
+     - runs/view_edge_eleventh_pass.txt (the shift of every lane arc, the
+       bad inputs)
+   * - H8
+     - The timing views give one check value per input, timed from an ideal
+       data edge; in the top a lane input sees up to 389 ps
+       (runs/eco_eleventh_pass.txt), and the views
+       read up to 98.6 ps more setup at SS and 82.2 ps less hold at FF
+       than flat timing.
+     - serious
+     - Every check arc is a table over the data input's transition, each
+       point timed with the derates at that edge.
+     - runs/boundary_eleventh_pass.txt (inputs within 2 ps but the scan
+       inputs, on the routed top before its ECO stage);
+       ``make fold-view-selftest``

@@ -16,7 +16,8 @@ top the eighth pass's, and the ninth pass rebuilt both byte for byte with
 ``make signoff THREADS=14`` from a clean clone of commit 6057764
 (runs/history.rst). Each figure names the committed record it comes from.
 Where no committed record of the released layouts gives a figure, the text
-says so.
+says so. The sections on the views describe the view writer as it stands
+for release 1.1, which no hand-off has used yet.
 
 Outline
 -------
@@ -496,9 +497,11 @@ tree state, database, stage log, other inputs and writer. For release 1.0 it
 wrote 33 files from the released layouts
 (runs/handoff_manifest_eighth_pass.txt), at commit 1a93043 with
 runs/signoff.csv changed, so every row says ``dirty``. ``make release`` now
-runs the sign-off build and then ``make handoff`` from a clean tree, and the
-manifest says ``clean`` only when nothing but runs/signoff.csv, which the
-release runs record, has changed since the command started.
+runs the sign-off build with a recording run and a release run of each
+level, then ``make handoff`` and ``make view-budget``, from a clean tree,
+and the manifest says ``clean`` only when nothing but runs/signoff.csv,
+which the recording runs write, has changed since the command started. No
+hand-off of release 1.1 has been written yet.
 
 .. list-table:: Files of each level (re_lane, re_top)
    :header-rows: 1
@@ -533,12 +536,29 @@ corner's Liberty loaded, from the final database and its extraction. Clocks
 are propagated with a source latency of 0, so the arcs contain the block's
 own clock insertion, and the chip's latency to the block's clock pin adds to
 it. The views are written without the ports' driving cell (for re_top, from
-a copy of its functional SDC without the set_driving_cell line) and at an
-ideal transition at each input, so they give no account of a slow edge at a
-pin. The block was closed with a BUFx2_ASAP7_75t_R driving each input, and
-the chip should deliver edges of that order. ``scan_en`` is left free, so
-the views keep the scan arcs for the shift mode. Paths through the SRAMs and
-the sensor are estimates (see Estimates).
+a copy of its functional SDC without the set_driving_cell line), because
+write_timing_model would add its delay to every arc. Two edges are set in
+its place (flow/scripts/write_views.tcl):
+
+- The clock port gets the edge that the specification's port driver,
+  BUFx2_ASAP7_75t_R, gives at the port's own load, which a probe session
+  measures on the final database. At an ideal edge the block's first clock
+  buffer would be faster than in any parent: a BUFx24 at SS takes 25.0 ps
+  at an ideal edge and 31.9 ps at 18 ps (runs/view_edge_eleventh_pass.txt).
+  A chip that delivers a much faster or slower clock edge moves every arc
+  by the first buffer's change. The lane's views for the top's own build
+  take the edge of the top's tree at the lane pins instead (18.5, 15.5 and
+  12.5 ps at SS, TT and FF).
+- Every check arc at a data input is a table over the input's transition
+  (template view_input_edge, 5 to 640 ps), each point timed with the
+  derates at that edge, where write_timing_model gives one value at an
+  ideal edge. A slow edge slows the block's first cell and moves its
+  flops' setup and hold: a lane input that the top drives at 245 ps took
+  85 ps more setup at SS than the single value said
+  (runs/boundary_eleventh_pass.txt).
+
+``scan_en`` is left free, so the views keep the scan arcs for the shift
+mode. Paths through the SRAMs and the sensor are estimates (see Estimates).
 
 On-chip variation in the timing views
 -------------------------------------
@@ -558,9 +578,11 @@ library line.
    * - Arc
      - Content
    * - setup (every corner)
-     - late data path and early clock path inside the block
+     - late data path and early clock path inside the block, as a table over
+       the data input's transition
    * - hold (every corner)
-     - early data path and late clock path inside the block
+     - early data path and late clock path inside the block, as a table over
+       the data input's transition
    * - clock to output, slow and typical views
      - the block's late arrival divided by 1.05
    * - clock to output, fast view
@@ -590,7 +612,15 @@ a 15 ps hold margin at every lane input (ECO step lanehold; 10 flops swapped
 on the released top, runs/eco_top_eighth_pass.txt). The rebuilt top drops
 that step. ``make boundary-timing`` sets the top's own timing at every lane
 pin against flat timing, setup at SS and hold at FF in both modes, and fails
-above 2 ps.
+above 2 ps. On the eleventh pass's routed top before its ECO stage, with
+the views as they are now, the lanes' inputs agree within 2 ps, the scan
+inputs aside; the scan feed-throughs differ by 21 to 25 ps, because their
+port budgets refer to a different register in the two sessions, and a few
+heavily loaded lane outputs by up to 14.2 ps of hold at FF
+(runs/boundary_eleventh_pass.txt). Whether re_top's inputs need a hold
+margin of their own is therefore not settled: the hand-off views' check of
+re_top under the port budgets (``make view-budget``) has not run on a
+layout of release 1.1.
 
 Estimates
 ---------

@@ -503,6 +503,26 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router
      -
      - tenth_pass.rst, eco_tenth_pass.txt
+   * - make release THREADS=14 with stage keys, the lane from an empty build folder (clean clone of b7c7dc5, then clones of 4eec30c): lane's recording and release runs; the top on views at the top's clock edge to its ECO stage's first round, then stopped when the views changed again
+     - re_lane
+     - sign-off: SIGNOFF PASS in the recording run (28 checks) and the release run (29); netlist and DEF byte-identical to release 1.0's lane
+     - +26.3
+     - 0
+     - +9.6 (FF)
+     -
+     - 0 from the router, deck clean
+     - 8,118
+     - eleventh_pass.rst, eco_eleventh_pass.txt, signoff_re_lane_eleventh_pass.txt
+   * - the same build's top (lane views at the top's clock edge, scalar check arcs)
+     - re_top
+     - ECO stage, first round (stopped); boundary comparison before it
+     - +3.7 at global route, +10.1 routed
+     - 0
+     - -6.9 (before the ECO)
+     - 0
+     - 0 from the router
+     -
+     - eleventh_pass.rst, eco_eleventh_pass.txt, boundary_eleventh_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

@@ -193,3 +193,17 @@ views were written with the derates, and the command resumed from a fresh
 checkout after a stop (runs/tenth_pass.rst). The top is not built on the
 new views yet.
 
+Eleventh pass
+-------------
+
+The lane was built again from an empty build folder with release 1.0's
+layout and passed a recording run and a release run under ``make release``,
+which now runs the two apart because sign-off refuses both bars in one run.
+The command resumed from a fresh checkout after a stop in the top's
+detailed routing. Two faults of the views were found and mended: they were
+written at an ideal clock edge, and their check arcs at an ideal data edge,
+which on the routed top read up to 98.6 ps of setup at a slow lane input
+that flat timing did not see. With the arcs tabled over the data edge, the
+lanes' inputs agree with flat timing within 2 ps. The top is being built
+again on the mended views (runs/eleventh_pass.rst).
+

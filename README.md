@@ -70,30 +70,37 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
 ## Open
 
 - Release 1.1 is being built and is not signed off. Its changes are on
-  main: the timing views carry the on-chip-variation derates
-  (doc/integration.rst), the top drops its 15 ps hold margin at the lane
-  inputs, `make boundary-timing` compares the top's own timing at every lane
-  pin with flat timing, the top's ECO stage repairs hold and picks repeater
-  nets on the extraction of the routing that follows (three rounds), a split
-  clock net's new driver stands halfway to its loads, stages are kept while
-  the content of their inputs is unchanged, the lane's sign-off runs beside
-  the top's build, and `make release` adds the hand-off with a clean
-  manifest. The lane was built again under it with release 1.0's layout
-  and new views, and the keyed command resumed after a stop from a fresh
-  checkout (runs/tenth_pass.rst). The top has not been built on the new
-  views, nothing of release 1.1 is signed off, and every figure above is
+  main: the timing views carry the on-chip-variation derates, are timed
+  from the clock edge that the parent delivers and give each check arc as
+  a table over the data input's edge (doc/integration.rst); the top drops
+  its 15 ps hold margin at the lane inputs; `make boundary-timing` compares
+  the top's own timing at every lane pin with flat timing; the top's ECO
+  stage repairs hold and picks repeater nets on the extraction of the
+  routing that follows (three rounds); stages are kept while the content
+  of their inputs is unchanged; the lane's sign-off runs beside the top's
+  build; `make release` records, signs off with the release bars, writes
+  the hand-off with a clean manifest and checks the views under the port
+  budgets. In the eleventh pass (runs/eleventh_pass.rst) the lane was
+  rebuilt with release 1.0's layout and passed both its recording run and
+  its release run under `make release`, and the command resumed after a
+  stop in the top's detailed routing. The top is being built again on the
+  mended views; nothing of it is signed off, and every top figure above is
   release 1.0's.
-- The lane's views under the lane's own port budgets miss its own timing by
-  up to 18.7 ps of setup at SS and 3.1 ps of hold at FF for each port group
-  (scripts/view_budget_check.sh, runs/view_budget_tenth_pass.txt). The views
-  are written at an ideal edge on clk, where the lane's own timing has the
-  BUFx2 driver's 90 to 99 ps edge at SS, which slows the lane's first clock
-  buffers. The check is not yet in a make target.
+- On the eleventh pass's routed top before its ECO stage, the views agree
+  with flat timing within 2 ps at the lanes' inputs (setup at SS, hold at
+  FF) except the scan inputs, but not yet at every pin: the scan
+  feed-throughs differ by 21 to 25 ps, because their port budgets refer to
+  a different register in the flat and the view session, and a few heavily
+  loaded lane outputs by up to 14.2 ps of hold at FF
+  (runs/boundary_eleventh_pass.txt).
 - The one-command run was not repeated at the head. Later commits change
   eco.tcl, whose decisions dry runs show unchanged
   (runs/diagnostics_ninth_pass.txt, sections 2 and 3), and diagnostic
   scripts. It ran without `--record`, and no release run was made on its
   build.
+- The lane's mutant 15 survived the eleventh pass's recording run and was
+  killed in its release run on the same layout; the cause was not traced
+  (runs/signoff_re_lane_eleventh_pass.txt).
 - The bench makes no intra 16x16 commit with chroma prediction 1 or 3 in
   lane 0 (doc/verification.rst, Mutant results).
 - The top's main mutant draw passes with no margin (26 of 30 against 26),
@@ -110,32 +117,17 @@ Icarus Verilog 13, KLayout and Python 3.11.
 
 ## Commands
 
-| Command | What it does | Bad input seen to fail |
-|---|---|---|
-| `make ci` | the continuous-integration checks (called by `.ci/run`): model checks, four-state reset, bench, coverage and mutants, the lane's flow through global placement, early sign-off of both levels | |
-| `make model-check` | model hand checks; generated tables and vectors must equal fresh ones | |
-| `make bench` | the bench on the RTL through sign-off; its run `commit` checks the commit latency at every lane, u_lane3 included | `+commit_cycles=7` |
-| `make reset-x` | four-state reset simulation of re_top in Icarus | the bench with `+skip_main_reset` |
-| `make lane-place`, `make top-place` | the flow of each level through detailed placement | |
-| `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views with the derates folded in, one tool run a corner, each replaced only when its content changed | |
-| `make lane-do STAGES=...`, `make top-do STAGES=...` | rerun stages from their saved inputs (LANE_WORK, TOP_WORK: another build folder) | |
-| `make check` | floorplan and scan targets on the placed databases | |
-| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level, always from the routed level that the flow made (kept as 5_route_eco_base.odb): repair with the final extraction, route again in router runs of their own, finish again. The top runs three rounds: slow clock nets split and slew and setup repaired, with every net routed again from the guides; repeater chains, slew and hold on that routing's extraction, routed incrementally; threshold-voltage swaps alone (`make top-eco-final`: faster drivers of slow nets and clock nets, slower flops launching any endpoint under 2 ps of hold). Table in reports/.../eco.rpt | |
-| `make eco-selftest` | dry runs of the repeaters step on a copy of the routed lane; the chains must run from the driver to the loads (FLW-0998) | chains inserted from the load end (runs/eco_top_seventh_pass.txt) |
-| `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins | `make top-abstract-selftest` moves one pin |
-| `make signoff` | both levels from the committed files to GDS with the ECO stages, the sign-off command on each (the lane's beside the top's build), then `make own-checks`; every stage is kept while the content of its inputs is unchanged, so the same command resumes where it stopped | `make stage-keys-selftest` (eight broken copies of flow/stages.py, tests/cases/stage_keys) |
-| `make stage-status` | which stages the next `make signoff` keeps and which it redoes, and why | |
-| `make release` | from a clean tree, `make signoff` with two whole sign-off runs of each level, the first with `--record` (runs/signoff.csv), the second with `--release`; then `make handoff` and `make view-budget` | a changed file (flow/tree_state.sh, in the stage-keys self-test) |
-| `make scan-shift` | scan shift through every chain of the final netlists | `make scan-shift-selftest`: a cut chain and a held SE |
-| `make flat-timing` | flat timing of the subsystem, func and shift at SS and FF, with the proof of the functional mode's scan-input exception | `make flat-timing-selftest`: a missing and a truncated SPEF, the lane's module renamed, scan_en released in func, a scan input into a D pin (tests/cases/flat_timing, runs/flat_timing_selftest.txt) |
-| `make check-final` | lane placement utilisation (on the placed lane, the routed figure beside it), SLVT share, channels, sensor halo | tests/cases/own_final_bad_top.tcl; for the utilisation, the lane's database after the tree (4_cts.odb, 57.8%) |
-| `make clock-report` | clock insertion delay and skew per level | tests/cases/own_clock_bad.tcl |
-| `make sensor-ir` | drop at the sensor's supply pins | tests/cases/own_sensor_ir/bad |
-| `make clock-nets`, `make lane-pin-clock` | the top's slowest clock nets at SS (CLOCK_STAGE=4_cts for the tree stage); the clock at each lane pin at SS and FF | |
-| `make boundary-timing` | the top's own timing at every lane pin against the lanes' views, set against flat timing's: setup at SS and hold at FF within 2 ps in func and shift | `make boundary-timing-selftest`: a pin 3 ps off, a pin missing (tests/cases/boundary) |
-| `make fold-view-selftest` | the derate fold of the timing views on its own inputs | an arc without a row, a row without an arc, no number, a loosened check, a delay arc against its corner (tests/cases/view_fold) |
-| `make handoff` | the hand-off views of both levels and the sensor into build/handoff, with MANIFEST.csv | |
-| `make pictures`, `make pictures-final` | layout pictures for runs/ | |
+`make release THREADS=14` is the release's one command: from a clean tree
+it builds both levels from the committed files, signs each off with a
+recording run and a release run, runs the own checks, writes the hand-off
+views with their manifest and checks them under the port budgets. Every
+stage is kept while the content of its inputs is unchanged, so the same
+command started again on the same build folder resumes where it stopped;
+`make stage-status` shows which stages it would keep. `make signoff` builds
+the same, with one whole sign-off run of each level and the own checks, and
+`make ci` (called by `.ci/run`) runs the continuous-integration checks.
+doc/commands.md lists every target with the bad inputs it was seen to fail
+on.
 
 The RTL is in rtl/ (one module per file), the self-checking testbench and
 the four-state reset bench in tb/, the Python reference model with its table
@@ -147,4 +139,4 @@ specification's limits and the pending items, and scripts/ the own checks
 and diagnostics.
 The documents are in doc/: the plan, the interface, the function, the
 floorplan, the partition budgets, the integration notes, the sensor views,
-the design review and the verification notes.
+the design review, the verification notes and the list of commands.
