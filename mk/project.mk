@@ -233,6 +233,7 @@ boundary-timing-selftest:
 	$(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_good --runs func_SS func_FF
 	! $(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_over --runs func_SS func_FF
 	! $(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_missing --runs func_SS func_FF
+	! $(PYTHON) scripts/boundary_compare.py tests/cases/boundary/flat tests/cases/boundary/views_noref --runs func_SS func_FF
 
 # Static drop at the sensor's supply pins, from the top's whole sign-off run
 sensor-ir:

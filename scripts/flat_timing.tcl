@@ -469,9 +469,25 @@ foreach {check side} {setup max hold min} {
         lappend unplaced "$check [get_full_name [$end pin]]"
         continue
       }
+      # A path that ends or starts at a top port has its budget from the register nearest the
+      # clock's mean arrival, which the flat and the view session pick among different registers.
+      # What that register's clock arrival (at the capture end) or the port's arrival (at the
+      # launch end) adds to the slack is recorded, so that the comparison can take it out: a later
+      # capture clock adds to setup slack and takes from hold slack, a later launch the reverse.
+      set port_ref 0.0
+      if {[string first / [get_full_name [$end pin]]] < 0} {
+        set port_ref [$end target_clk_delay]
+      }
+      set start [[$end path] start_path]
+      if {[string first / [get_full_name [$start pin]]] < 0} {
+        set port_ref [expr {$port_ref - [$start arrival]}]
+      }
+      if {$check eq "hold"} {
+        set port_ref [expr {-$port_ref}]
+      }
       set key [list $check $pin [expr {$to ne "top" ? "in" : "out"}]]
       if {![dict exists $boundary $key] || [$end slack] < [lindex [dict get $boundary $key] 0]} {
-        dict set boundary $key [list [$end slack] [get_full_name [$end pin]]]
+        dict set boundary $key [list [$end slack] [get_full_name [$end pin]] $port_ref]
       }
     } elseif {$to ne "top"} {
       dict lappend inside $to [list [$end slack] $end]
@@ -509,11 +525,11 @@ if {[llength $unplaced]} {
   fail "[llength $unplaced] crossing paths pass no lane pin that this script finds: [join [lrange $unplaced 0 19] {, }]"
 }
 set sink [open [file join $out $run.crossings.csv] w]
-puts $sink "check,lane_pin,way,endpoint,slack_ns"
+puts $sink "check,lane_pin,way,endpoint,slack_ns,port_ref_ns"
 foreach key [lsort [dict keys $boundary]] {
   lassign $key check pin way
-  lassign [dict get $boundary $key] slack endpoint
-  puts $sink [join [list $check $pin $way $endpoint [ns $slack]] ,]
+  lassign [dict get $boundary $key] slack endpoint port_ref
+  puts $sink [join [list $check $pin $way $endpoint [ns $slack] [ns $port_ref]] ,]
 }
 close $sink
 row boundary pins {} {} [dict size $boundary]
