@@ -391,6 +391,6 @@ none changes the architecture.
      - serious
      - Every check arc is a table over the data input's transition, each
        point timed with the derates at that edge.
-     - runs/boundary_eleventh_pass.txt (inputs within 2 ps but the scan
-       inputs, on the routed top before its ECO stage);
-       ``make fold-view-selftest``
+     - runs/boundary_eleventh_pass.txt (every lane input within 2 ps on
+       the routed top before its ECO stage, with the port budget's
+       reference taken out); ``make fold-view-selftest``

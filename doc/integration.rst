@@ -612,11 +612,13 @@ a 15 ps hold margin at every lane input (ECO step lanehold; 10 flops swapped
 on the released top, runs/eco_top_eighth_pass.txt). The rebuilt top drops
 that step. ``make boundary-timing`` sets the top's own timing at every lane
 pin against flat timing, setup at SS and hold at FF in both modes, and fails
-above 2 ps. On the eleventh pass's routed top before its ECO stage, with
-the views as they are now, the lanes' inputs agree within 2 ps, the scan
-inputs aside; the scan feed-throughs differ by 21 to 25 ps, because their
-port budgets refer to a different register in the two sessions, and a few
-heavily loaded lane outputs by up to 14.2 ps of hold at FF
+above 2 ps. A path between a lane pin and a top port has its budget from
+the register nearest the clock's mean arrival, which the flat and the view
+session pick apart (23.3 ps at SS on the eleventh pass's top), so the
+comparison takes that reference out. On the eleventh pass's routed top
+before its ECO stage, with the views as they are now, every lane input
+agrees within 2 ps, while a few heavily loaded lane outputs differ by up to
+9.2 ps of setup at SS and 14.2 ps of hold at FF
 (runs/boundary_eleventh_pass.txt). Whether re_top's inputs need a hold
 margin of their own is therefore not settled: the hand-off views' check of
 re_top under the port budgets (``make view-budget``) has not run on a

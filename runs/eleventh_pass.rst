@@ -122,20 +122,25 @@ over the constrained pin's transition. With those views:
      - -14.2 to +1.7
      - -14.2 to +21.9
 
-Two groups still differ by more than 2 ps, and ``make boundary-timing``
-would fail on them:
+Two groups still differed by more than 2 ps:
 
 - The scan inputs and outputs run between a top port and a lane pin. Their
   budgets refer to the register nearest the clock's mean arrival, and the
   two sessions pick different ones: the flat session a register inside
   u_lane0 (614.95 ps at SS), the view session u_merge.in_data[73]
   (591.68 ps). The data arrival at u_lane2/scan_out[2] agrees within
-  1.5 ps. The difference is the constraint's reference, not the view, but
-  the comparison does not yet take it out.
+  1.5 ps. flat_timing.tcl now records for each such path what that
+  reference adds to its slack, and boundary_compare.py compares the slacks
+  less it. A third run with that record puts every lane input within 2 ps,
+  the scan inputs included: setup at SS +0.7 to +2.0 ps, hold at FF -0.8 to
+  +1.9 ps, and every scan output as well (runs/boundary_eleventh_pass.txt).
+  That run's script still carried the setup sign on hold rows, applied by
+  hand in the record; the mended script has not run on the design.
 - Heavily loaded lane outputs, the staging address stg_rd_addr above all,
   read up to 14.2 ps less hold at FF and up to 9.2 ps more setup at SS in
-  the views. Not traced; the views' output tables are indexed by the net's
-  total capacitance, while flat timing sees the routed net's resistance.
+  the views (8 pins at SS, 10 at FF). Not traced; the views' output tables
+  are indexed by the net's total capacitance, while flat timing sees the
+  routed net's resistance. ``make boundary-timing`` fails on them.
 
 Resume after a stop in detailed routing
 ---------------------------------------
@@ -160,13 +165,17 @@ under the new keys exists yet.
 Open
 ----
 
-- The top on the mended views: its build, its three-round ECO stage with
-  the counts against release 1.0's, its recording and release runs,
-  ``make boundary-timing``, ``make view-budget`` and the hand-off. This
-  pass's top ran its ECO stage on the earlier views; what that stage did
-  is in runs/eco_eleventh_pass.txt.
-- The boundary comparison's port-referenced paths and the loaded outputs
-  (above).
+- The top on the mended views: ``make release`` started again at 23:08 in
+  a clean clone of 2ea1dee. It wrote the lane's views with the edge tables
+  and rebuilt the top from synthesis; the tree stage inserted 2,481 hold
+  buffers and global routing 309 (release 1.0: 2,575 and 213), with no
+  overflow and +4.34 ps of setup at global route (runs/eco_eleventh_pass.txt),
+  and detailed routing began at 23:41. Its ECO stage, its recording and
+  release runs, ``make boundary-timing``, ``make view-budget`` and the
+  hand-off had not run when this record was written. The lane's sign-off
+  ran again beside it under the narrowed keys. The first top of this pass
+  ran its ECO stage's first round on the earlier views.
+- The loaded lane outputs in the boundary comparison (above).
 - VIEW_INPUT_SLEWS tables each check arc over eight edges, 5 to 640 ps. The
   view writer's guard that every check arc is timed at every edge
   (FLW 1044) has not been seen to fail.

@@ -87,11 +87,11 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   mended views; nothing of it is signed off, and every top figure above is
   release 1.0's.
 - On the eleventh pass's routed top before its ECO stage, the views agree
-  with flat timing within 2 ps at the lanes' inputs (setup at SS, hold at
-  FF) except the scan inputs, but not yet at every pin: the scan
-  feed-throughs differ by 21 to 25 ps, because their port budgets refer to
-  a different register in the flat and the view session, and a few heavily
-  loaded lane outputs by up to 14.2 ps of hold at FF
+  with flat timing within 2 ps at every lane input (setup at SS, hold at
+  FF, scan feed-throughs included once the port budget's reference register
+  is taken out), but not at every pin: a few heavily loaded lane outputs,
+  stg_rd_addr above all, differ by up to 9.2 ps of setup at SS and 14.2 ps
+  of hold at FF, so `make boundary-timing` would fail
   (runs/boundary_eleventh_pass.txt).
 - The one-command run was not repeated at the head. Later commits change
   eco.tcl, whose decisions dry runs show unchanged

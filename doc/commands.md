@@ -25,7 +25,7 @@ to fail on.
 | `make clock-report` | clock insertion delay and skew per level | tests/cases/own_clock_bad.tcl |
 | `make sensor-ir` | drop at the sensor's supply pins | tests/cases/own_sensor_ir/bad |
 | `make clock-nets`, `make lane-pin-clock` | the top's slowest clock nets at SS (CLOCK_STAGE=4_cts for the tree stage); the clock at each lane pin at SS and FF | |
-| `make boundary-timing` | the top's own timing at every lane pin against the lanes' views, set against flat timing's: setup at SS and hold at FF within 2 ps in func and shift | `make boundary-timing-selftest`: a pin 3 ps off, a pin missing (tests/cases/boundary) |
+| `make boundary-timing` | the top's own timing at every lane pin against the lanes' views, set against flat timing's: setup at SS and hold at FF within 2 ps in func and shift | `make boundary-timing-selftest`: a pin 3 ps off, a pin missing, a scan output that keeps the other session's port reference (tests/cases/boundary) |
 | `make view-budget` | each level's hand-off views under the specification's port budgets against the level's own timing, each port group within 2 ps (setup at SS, hold at FF); after `make handoff` | `make view-budget-selftest`: a check arc moved by 5 ps, a missing view, the own results cut short (tests/cases/view_budget) |
 | `make fold-view-selftest` | the derate and input-edge fold of the timing views on its own inputs | an arc without a row, a row without an arc, no number, a loosened check, a delay arc against its corner; an edge table with a missing row, a short row, a row naming no arc (tests/cases/view_fold) |
 | `make handoff` | the hand-off views of both levels and the sensor into build/handoff, with MANIFEST.csv | |
