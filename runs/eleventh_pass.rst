@@ -176,6 +176,10 @@ Open
   ran again beside it under the narrowed keys. The first top of this pass
   ran its ECO stage's first round on the earlier views.
 - The loaded lane outputs in the boundary comparison (above).
-- VIEW_INPUT_SLEWS tables each check arc over eight edges, 5 to 640 ps. The
-  view writer's guard that every check arc is timed at every edge
-  (FLW 1044) has not been seen to fail.
+- VIEW_INPUT_SLEWS tables each check arc over eight edges, 5 to 640 ps.
+  Of the view writer's new guards, an unset clock edge, a missing corner, a
+  failed probe, a single input edge and edges out of order were seen to
+  stop it (FLW 1035, 1041, 1037, 1042, 1043;
+  runs/view_edge_eleventh_pass.txt); no clock on a port, a probe that
+  names too few ports or no edge, and a check arc not timed at an edge
+  (FLW 1036, 1038, 1039, 1044) were not.
