@@ -20,7 +20,10 @@ SIGNOFF PASS. In the ninth pass `make signoff THREADS=14`, run as one command
 from a clean clone of commit 6057764, rebuilt both layouts byte for byte in
 4 h 17 min, signed both off again and passed every own check
 (runs/ninth_pass.rst). `signoff/pending` is empty. runs/history.rst tells how
-the design got there, and runs/README.rst has the run table.
+the design got there, and runs/README.rst has the run table. Release 1.1
+is being built and is not signed off (see Open): in the eleventh pass its
+lane, with release 1.0's layout, passed a recording run and a release run
+under `make release` (runs/signoff_re_lane_eleventh_pass.txt).
 
 ## Targets and results
 
