@@ -37,6 +37,10 @@ lane's sign-off beside the top's build (runs/signoff_re_lane_eleventh_pass.txt):
 Mutant 15 (rtl/re_lane_pkg.sv:122, a case match stuck at 0 in u_nbr.lst)
 survived the recording run and was killed in the release run. The cause
 was not traced; the recording run shared the cores with the top's build.
+The lane's sign-off ran once more in ``make release`` of 2ea1dee, beside
+the top's rebuild: SIGNOFF PASS in the recording run (28 checks) and the
+release run (29), the same figures, and mutant 15 killed in both (same
+record).
 
 The first ``make release`` (clone of dd21775) had asked sign-off for both
 bars at once, ``--release --record``, which sign-off refuses ("CI and
