@@ -547,8 +547,10 @@ its place (flow/scripts/write_views.tcl):
   at an ideal edge and 31.9 ps at 18 ps (runs/view_edge_eleventh_pass.txt).
   A chip that delivers a much faster or slower clock edge moves every arc
   by the first buffer's change. The lane's views for the top's own build
-  take the edge of the top's tree at the lane pins instead (18.5, 15.5 and
-  12.5 ps at SS, TT and FF).
+  take the edge of the top's tree at the lane pins instead (18.5 and 12.5 ps
+  at SS and FF, measured on the fifth pass's top,
+  runs/lane_pin_clock_fifth_pass.txt; 15.5 ps at TT, between them and not
+  measured).
 - Every check arc at a data input is a table over the input's transition
   (template view_input_edge, 5 to 640 ps), each point timed with the
   derates at that edge, where write_timing_model gives one value at an

@@ -149,6 +149,9 @@ Two groups still differed by more than 2 ps:
 Resume after a stop in detailed routing
 ---------------------------------------
 
+The plans, the rebase and the stage lines below are in
+runs/resume_eleventh_pass.txt.
+
 The first ``make release`` (clone of dd21775, 20:42 UTC) was stopped at
 21:12, seven minutes into the top's detailed routing. The same command in a
 fresh clone of 4eec30c, started at 21:12 on the same build folder, moved 216
@@ -174,7 +177,7 @@ Open
   and rebuilt the top from synthesis; the tree stage inserted 2,481 hold
   buffers and global routing 309 (release 1.0: 2,575 and 213), with no
   overflow and +4.34 ps of setup at global route (runs/eco_eleventh_pass.txt),
-  and detailed routing began at 23:41. Its ECO stage, its recording and
+  and detailed routing began after it. Its ECO stage, its recording and
   release runs, ``make boundary-timing``, ``make view-budget`` and the
   hand-off had not run when this record was written. The lane's sign-off
   ran again beside it under the narrowed keys. The first top of this pass
