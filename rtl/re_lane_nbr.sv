@@ -652,8 +652,16 @@ module re_lane_nbr
   block_t     skip_blk;
   logic [3:0] col_zero_at;
 
+  // The line word is assembled in the cycle after commit_go, when the left registers and the D
+  // register already hold the next MB's neighbours: the direct references are taken from the
+  // commit_go cycle, the state that the MB was priced against
+  logic [2:0] ref_commit [2];
+  logic [2:0] ref_direct_q [2];
+
   assign bottom = sram_we;
-  assign zero_both = ref_direct[0][2] && ref_direct[1][2];
+  assign ref_commit[0] = bottom ? ref_direct_q[0] : ref_direct[0];
+  assign ref_commit[1] = bottom ? ref_direct_q[1] : ref_direct[1];
+  assign zero_both = ref_commit[0][2] && ref_commit[1][2];
 
   always_comb begin
     skip_blk = '0;
@@ -706,7 +714,7 @@ module re_lane_nbr
           out_blk[p] = from_pick(blk_lst[blk_at[p]], blk_ref[blk_at[p]], pos_at[p]);
         end
         3'd4: out_blk[p] = skip_blk;
-        3'd5, 3'd6: out_blk[p] = direct_block(zero_both, ref_direct[0], ref_direct[1], pmv_direct[0],
+        3'd5, 3'd6: out_blk[p] = direct_block(zero_both, ref_commit[0], ref_commit[1], pmv_direct[0],
                                               pmv_direct[1], col_zero_at[p]);
         default: begin
         end
@@ -732,6 +740,8 @@ module re_lane_nbr
     left_direct <= (commit_outcome == 3'd5) || (commit_outcome == 3'd6);
     d_blk <= above_blk[3];
     d_slice <= above_slice;
+    ref_direct_q[0] <= ref_direct[0];
+    ref_direct_q[1] <= ref_direct[1];
   end
 
   // Line word of the commit, sampled by the SRAMs in the cycle after commit_go
