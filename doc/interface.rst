@@ -35,9 +35,12 @@ Clocks and resets
      - active low, may assert and release at any time, passes a two-flop
        synchroniser on ``sens_clk``
 
-The three clocks are asynchronous to each other. Every flop has a synchronous
-reset or none, so a clock must run while its reset is held, and a reset must
-be held for at least four cycles of its own clock.
+The three clocks are asynchronous to each other. This document holds at the
+rated frequencies. The handshakes work at any ratio of the clocks, but the
+counters count every event only while ``hclk`` runs at least a fortieth of
+``clk`` (Counters). Every flop has a synchronous reset or none, so a clock
+must run while its reset is held, and a reset must be held for at least four
+cycles of its own clock.
 
 Because of the synchroniser, ``rst_n`` reaches the flops late. When ``rst_n``
 falls before ``clk`` edge 1 with the setup of that edge met, the top's flops
@@ -439,16 +442,18 @@ south input flop takes the final decision at edge 0, a repeater flop near the
 lane at edge 1 and the lane's input flop at edge 2. The lane decides in the
 next cycle, writes the committed context states, the left registers and the
 D register at edge 4 and the line SRAMs at edge 5, so the commit is complete
-within six ``clk`` cycles. The lane reports the commit to the top at edge 5
-and starts its next MB only after the commit.
+within six ``clk`` cycles. The lane reports the commit to the top at edge 5,
+and a drop at edge 3, and starts its next MB only after the commit.
 
 The lane starts to wait in the cycle after its fourth decision beat has left
-the lane's output flop. A final decision should be sent only after the fourth
-decision beat of its MB has been transferred on ``dec_*``. It then always
-finds the lane waiting, because that beat needs at least four more edges to
-reach ``dec_data``. One sent earlier is committed only if it reaches the
-lane's input flop after the lane has started to wait, and is dropped
-otherwise.
+the lane's output flop. At the lane's ports, a final decision commits if
+``lfin_valid`` is high in the cycle in which ``ldec_valid`` carries its MB's
+fourth beat or later, and it is dropped if ``lfin_valid`` is high earlier. A
+final decision should be sent only after the fourth decision beat of its MB
+has been transferred on ``dec_*``. It then always finds the lane waiting,
+because that beat needs at least four more edges to reach ``dec_data``. One
+sent earlier is committed only if it reaches the lane's input flop after the
+lane has started to wait, and is dropped otherwise.
 
 Registers
 ---------
@@ -511,7 +516,8 @@ and during an ERROR.
      - RO
      - none
      - bit 4+k is set while lane k reads an MB from staging, holds the
-       header of its next MB, prices an MB or waits for its final decision
+       header of its next MB, prices an MB or waits for its final decision.
+       It follows the lane's ``lbusy`` (Lane partition boundary)
      -
    * - 0x008
      - FIN_DROPS
@@ -620,22 +626,28 @@ counter can therefore step by more than one. Events of the cycle in which a
 hand-over starts go into the next hand-over, so none is lost. A lane's report
 of a commit passes the top's input flop, the gathering flop and the request
 flop on ``clk``, two synchroniser flops on ``hclk`` and the counter itself.
+An event is added at most one whole hand-over (six ``hclk`` and six ``clk``
+cycles) plus this path after it happens. The 8-bit count gathers at most 255
+events during one hand-over, which holds while ``hclk`` runs at least a
+fortieth of ``clk``.
 
 Sensor
 ------
 
 The thermal sensor macro ``thermal_sensor`` (instance ``u_tsens``) runs on
 ``sens_clk`` at 25 MHz. TSENS_CTRL.ENABLE passes two ``sens_clk`` flops and a
-third flop to the macro's enable, which the sensor samples with 2 ns of
-setup. The macro drives a 12-bit code with a valid pulse 5 ns after a
-``sens_clk`` edge, and the interface captures them at the next edge. A
-captured code goes to ``hclk`` by a four-phase request and acknowledgement
-with the code held until the acknowledgement returns. A code that arrives
-while a handshake is in flight waits in the capture register, where a newer
-one replaces it. TSENS_CODE takes each delivered code and sets NEW. While
-``scan_en`` is high the macro's clock is gated off and its enable is forced
-low. ``temp_alarm`` goes from the macro to the west edge with no logic, and
-TSENS_CODE.ALARM is the same signal through two ``hclk`` flops.
+third flop to the macro's enable, which the sensor samples with 2 ns of setup.
+The macro drives a 12-bit code with a valid pulse 5 ns after a ``sens_clk``
+edge, and the interface captures them at the next edge. A captured code goes
+to ``hclk`` by a four-phase request and acknowledgement with the code held
+until the acknowledgement returns. A code that arrives while a handshake is in
+flight waits in the capture register, where a newer one replaces it.
+TSENS_CODE takes each delivered code and sets NEW. While ``scan_en`` is high
+the macro's clock is gated off and its enable is forced low. ``scan_en`` is
+for test. While it is high, and until each domain has been reset after it, the
+registers and TSENS_CODE are undefined. ``temp_alarm`` goes from the macro to
+the west edge with no logic, and TSENS_CODE.ALARM is the same signal through
+two ``hclk`` flops.
 
 Clearing ENABLE stops conversions once the low enable has reached the macro,
 three or four ``sens_clk`` edges after the write, and a code that the macro
@@ -660,7 +672,7 @@ table shows. Edge numbers are those of Clocks and resets.
      - low from edge 3 after ``rst_n`` falls (edge 4 at the latest) until
        the release, and then low until a lane sends a beat
    * - ``fin_valid``
-     - ignored at edges 3 after the fall to 2 after the rise, and not
+     - ignored at edges 2 after the fall to 2 after the rise, and not
        counted. A final decision sampled at edge 3 after the rise reaches its
        lane at edge 5, the lane's first edge out of reset, and is dropped and
        counted there
@@ -920,9 +932,11 @@ below with its outcome, and with the module that decides it.
        or an outcome that does not fit
      - dropped, FIN_DROPS counts it
      - ``re_lane_seq``
-   * - a final decision that reaches the lane's input flop in the cycle in
-       which its MB's fourth beat leaves the lane
-     - dropped and counted, since the lane starts to wait one cycle later
+   * - a final decision with ``lfin_valid`` high in a cycle before the one in
+       which ``ldec_valid`` carries its MB's fourth beat
+     - dropped and counted, since the lane starts to wait one cycle after
+       that beat has left its output flop. With ``lfin_valid`` high in that
+       cycle or later it commits
      - ``re_lane_seq``
    * - two final decisions for one lane in consecutive cycles
      - the first commits if it matches and the second is dropped. If the
@@ -1075,7 +1089,9 @@ driving side holds while it is in reset. Lane ``k`` takes
      - clk
      - 0
      - the lane reads an MB from staging, holds the header of its next MB,
-       prices an MB or waits for its final decision
+       prices an MB or waits for its final decision. It rises with the MB's
+       first staging read (the header at address 246) and, when no next MB
+       is held, falls in the cycle after ``lmb_done``
 
 Staging words
 ~~~~~~~~~~~~~

@@ -100,9 +100,10 @@ macro of this kind and to let the top be placed, routed and timed.
      - M1 to M4 over the whole macro; the macro may be mirrored in x and y
    * - Model behaviour
      - a code every eighth rising ``ref_clk`` edge at which ``enable`` is
-       high, starting at 0x400 and rising by 0x013 per conversion, with
-       ``alarm`` high from 0xC00; a low ``enable`` ends the conversion and
-       restarts the sequence. The mapping of code to temperature is not
+       high, starting at 0x400 and rising by 0x013 per conversion. A low
+       ``enable`` ends the conversion and restarts the sequence. ``alarm`` is
+       high while the last code is 0xC00 or more, so a restart leaves it
+       until the next code. The mapping of code to temperature is not
        given, and the model does not attempt one.
 
 Integration

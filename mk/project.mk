@@ -96,7 +96,9 @@ flat-timing-selftest:
 # SIGNOFF_RELEASE=1 (make release) makes each level's sign-off two whole runs: one with --record,
 # which writes the level's figures to runs/signoff.csv, then the release run (--release), whose
 # record check compares its figures with them. signoff refuses --record in a release run.
+# SIGNOFF_RECORD=1 makes it one whole run with --record.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_LANE_JOBS ?= 8
 signoff-lane:
 	$(STAGES_THROUGH) re_lane signoff-lane
@@ -105,13 +107,13 @@ signoff-top: $(LANE_VIEWS)/re_lane.lef
 	$(STAGES_THROUGH) re_top signoff-top
 
 signoff-lane-run:
-	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(if $(SIGNOFF_RELEASE),--record)
+	$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) $(if $(SIGNOFF_RELEASE)$(SIGNOFF_RECORD),--record)
 	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_lane.toml -j $(SIGNOFF_LANE_JOBS) --release)
 
 # Nothing else runs beside the top's sign-off, so it takes the machine's cores.
 SIGNOFF_TOP_JOBS ?= 14
 signoff-top-run:
-	$(SIGNOFF) run signoff/re_top.toml -j $(SIGNOFF_TOP_JOBS) $(if $(SIGNOFF_RELEASE),--record)
+	$(SIGNOFF) run signoff/re_top.toml -j $(SIGNOFF_TOP_JOBS) $(if $(SIGNOFF_RELEASE)$(SIGNOFF_RECORD),--record)
 	$(if $(SIGNOFF_RELEASE),$(SIGNOFF) run signoff/re_top.toml -j $(SIGNOFF_TOP_JOBS) --release)
 
 # The lane's sign-off needs nothing of the top, so it runs beside the top's stages on four cores,
