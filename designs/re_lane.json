@@ -57,7 +57,9 @@
       "+test=workload",
       "+test=pslice",
       "+test=bslice",
-      "+test=rst_main"
+      "+test=rst_main",
+      "+test=direct_line",
+      "+test=direct_edge"
     ]
   },
   "spec": "doc/function.rst",

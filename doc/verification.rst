@@ -145,6 +145,19 @@ Cases
        list (list 1, then list 0), a P picture whose mvds are all 0 or 4 so
        that contexts 46 and 53 reach MPS 0, and a P picture with four
        references whose 16x16 J lies below every 8x8 alternative
+   * - ``direct_line``
+     - 5
+     - one B picture 2 MBs wide, SliceQP 24 with λ 3481, 2 + 3 references.
+       MB (1, 1) is a skip or direct MB in the last column whose list 1
+       reference 1 comes from B, while D uses reference 2 and block (3, 3)
+       of the MB above uses reference 0. MB (0, 2) has its cheapest
+       candidates on list 1 reference 1 at the predictor taken from it
+   * - ``direct_edge``
+     - 36
+     - B pictures 2 to 4 MBs wide and 3 high, some with a second slice, in
+       which every MB of the last column below the first row is a skip or
+       direct MB. In each picture the last MB of the first row codes 8x16
+       with a lower reference of one list on the right than on the left
 
 Across ``pslice`` and ``bslice`` every intra mb_type from 0 to 25 is sent.
 In those cases about two in five final decisions carry non-zero values in
@@ -159,7 +172,11 @@ MB whose result changes when the D block is taken from the MB to the left
 instead of the MB above-left. In case ``rare`` it also needs a skip or
 direct MB whose references change without block C, an MB that leaves
 context 46 or 53 at MPS 0, and an MB whose 16x16 J is below every SAD of its
-first 8x8 block.
+first 8x8 block. Cases ``direct_line`` and ``direct_edge`` each need an MB
+whose result changes when a skip or direct MB above it or above-right of it
+in the last column stores the references formed from the registers as the
+commit leaves them, with its own block (3, 0) as A and block (3, 3) of the
+MB above as D.
 
 Running
 -------

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lane_words import read_hex, split_mbs  # noqa: E402
 from re_model import Lane, MbInput, lambda_for  # noqa: E402
 
-CASES = ("workload", "pslice", "bslice", "short", "nodecision", "rare")
+CASES = ("workload", "pslice", "bslice", "short", "nodecision", "rare", "direct_line", "direct_edge")
 
 
 def check_case(folder):
@@ -50,7 +50,7 @@ def main():
         errors = check_case(folder) if os.path.isdir(folder) else ["missing"]
         for error in errors[:10]:
             print("%s: %s" % (name, error))
-        print("%-10s %s" % (name, "FAIL" if errors else "pass"))
+        print("%-12s %s" % (name, "FAIL" if errors else "pass"))
         failed += bool(errors)
     return 1 if failed else 0
 

@@ -28,7 +28,10 @@ from re_model import (  # noqa: E402
     Header,
     Lane,
     MbInput,
+    MbRecord,
+    Neighbour,
     block_origin,
+    direct_blocks,
     lambda_for,
     min_positive,
     motion_of,
@@ -251,6 +254,33 @@ def special_cheap_whole(rng, header, candidates):
             row[ref] = row[ref]._replace(sad=sad, valid=1)
 
 
+def make_fixed(chosen, sad=60000):
+    """Every candidate valid at (0, 0) with one SAD, except the (partition, list, ref) entries of chosen."""
+
+    def special(rng, header, candidates):
+        for key in candidates:
+            candidates[key] = [Candidate(0, 0, sad, 1)] * 4
+        for (partition, lst, ref), candidate in chosen.items():
+            candidates[(partition, lst)][ref] = candidate
+
+    return special
+
+
+def special_split_refs(rng, header, candidates):
+    """8x16 with one list on a higher reference in the left partition than in the right one, the rest dear.
+
+    Block B of the MB below then has another reference of that list than its block (3, 3).
+    """
+    lst = rng.randint(0, 1)
+    num_ref = header.num_ref_l0 if lst == 0 else header.num_ref_l1
+    left = rng.randint(1, num_ref - 1)
+    right = rng.randint(0, left - 1)
+    for (partition, row_list), row in candidates.items():
+        for ref in range(4):
+            cheap = row_list == lst and (partition, ref) in ((3, left), (4, right))
+            row[ref] = row[ref]._replace(sad=20 + rng.randint(0, 20) if cheap else 5000 + rng.randint(0, 1000), valid=1)
+
+
 def direct_refs(env, with_c=True):
     """Spatial direct references of both lists, optionally as if block C (or D) were not available."""
     a = env.locate({}, -1, 0)
@@ -363,6 +393,7 @@ class CaseBuilder:
         lane = Lane(lane_index)
         run = LaneRun([], [], [], [])
         field = None
+        late_lines = {}
         for count, header in enumerate(headers):
             rng = (rng_for(header) if rng_for else None) or self.rng
             if (header.x, header.y) == (0, 0):
@@ -376,6 +407,7 @@ class CaseBuilder:
 
             self.check_right_edge(lane, mb, lam)
             self.check_line_alias(lane, mb, lam)
+            self.check_late_direct(lane, mb, lam, late_lines)
             c_decides = header.b_slice and lane.contexts is not None and not header.first_mb and (
                 direct_refs(lane.environment(header)) != direct_refs(lane.environment(header), with_c=False))
             result = lane.price(mb, lam)
@@ -383,8 +415,11 @@ class CaseBuilder:
 
             outcome, intra_type, col_zero = decide(count, header, result)
             fin = pack_final(lane_index, result.tag, outcome, intra_type, col_zero)
+            late = self.late_direct_record(lane, outcome, col_zero)
             if not lane.final(fin):
                 raise RuntimeError("%s lane %d MB %d: final decision dropped" % (self.name, lane_index, count))
+            if late is not None:
+                late_lines[header.x] = (lane.line[header.x], late)
             if c_decides and outcome in (B_SKIP, B_DIRECT):
                 self.checks["direct MBs whose references depend on C"] += 1
             if style.special is special_checker and any(lane.contexts.state(ctx)[1] == 0 for ctx in (46, 53)):
@@ -434,6 +469,52 @@ class CaseBuilder:
         bad = [walk_shape(mb, wrong, lane.contexts, lam, shape).j for shape in SHAPES]
         if good != bad:
             self.checks["MBs sensitive to the line word 64 columns on"] += 1
+
+    def late_direct_record(self, lane, outcome, col_zero):
+        """The line record of a skip or direct MB in the last column, rebuilt with its references formed from
+        the neighbours that the commit leaves behind: A is the MB's own block (3, 0) and D the block (3, 3) of
+        the MB above. None where the MB is elsewhere or the record would not change.
+        """
+        header = lane.pending.mb.header
+        if outcome not in (B_SKIP, B_DIRECT) or header.x != header.width - 1 or header.y == 0:
+            return None
+        env = lane.pending.env
+        refs, predictors = lane.pending.direct
+        own = direct_blocks(refs, predictors, col_zero)
+        a = Neighbour(own[3], outcome) if env.left is not None else None
+        b = env.locate({}, 0, -1)
+        d = Neighbour(env.above.blocks[15], env.above.outcome) if env.above_left is not None else None
+        late = tuple(min_positive(motion_of(a, lst)[0], min_positive(motion_of(b, lst)[0], motion_of(d, lst)[0]))
+                     for lst in (0, 1))
+
+        # The vectors stay those of the real references, and with both lists unused both store reference 0
+        vectors = tuple(predictors[lst] if refs[lst] >= 0 else None for lst in (0, 1))
+        if late[0] < 0 and late[1] < 0:
+            late, vectors = (0, 0), (None, None)
+        self.checks["last-column direct MBs"] += 1
+        if late == tuple(refs):
+            return None
+        self.checks["last-column direct MBs whose references change with late neighbours"] += 1
+        return MbRecord(header.x, header.y, header.slice_num, outcome, tuple(direct_blocks(late, vectors, col_zero)))
+
+    def check_late_direct(self, lane, mb, lam, late_lines):
+        """Counts MBs whose result changes if the line word of a last-column skip or direct MB above them or
+        above-right of them holds the late references."""
+        header = mb.header
+        if header.y == 0 or header.first_mb or lane.contexts is None:
+            return
+        env = lane.environment(header)
+        above = late_lines.get(header.x)
+        above_right = late_lines.get(header.x + 1)
+        wrong_above = above[1] if above is not None and env.above is above[0] else env.above
+        wrong_right = above_right[1] if above_right is not None and env.above_right is above_right[0] else env.above_right
+        if wrong_above is env.above and wrong_right is env.above_right:
+            return
+        wrong = Environment(env.left, wrong_above, wrong_right, env.above_left)
+        good = [walk_shape(mb, env, lane.contexts, lam, shape).j for shape in SHAPES]
+        bad = [walk_shape(mb, wrong, lane.contexts, lam, shape).j for shape in SHAPES]
+        if good != bad:
+            self.checks["MBs sensitive to a late direct line word"] += 1
 
     def check_specials(self, style, mb, result):
         if style.special is special_cheap_whole:
@@ -730,6 +811,80 @@ def case_rare(lambdas):
     return builder
 
 
+def case_direct_line(lambdas):
+    """Five MBs of a B picture 2 MBs wide. MB (1, 1) is a skip or direct MB whose C lies outside the picture, so
+    D stands in for it. Its list 1 reference is 1, from B, while D and the MB above's block (3, 3) use references
+    2 and 0. MB (0, 2) predicts from its line word as C, and its 16x16 vector equals that predictor.
+    """
+    lambdas = list(lambdas)
+    lambdas[24] = 3481
+    builder = CaseBuilder("direct_line", 17, lambdas)
+    picture = PictureSpec(2, 3, [SliceSpec(0, 0, 24, 2, 2, 3)])
+    plan = [
+        ({(0, 1, 2): Candidate(-16, -8, 10, 1)}, SHAPE_16X16),
+        ({(3, 1, 1): Candidate(-9, -46, 10, 1), (4, 1, 0): Candidate(5, 69, 10, 1)}, SHAPE_8X16),
+        ({(0, 1, 2): Candidate(-8, -1, 10, 1)}, SHAPE_16X16),
+        ({}, None),
+        ({(partition, 1, 1): Candidate(-9, -46, 5, 1) for partition in range(41)}, SHAPE_16X16),
+    ]
+    for lane in range(4):
+        decider = Decider(builder.rng, [], 1, [0])
+        for count, (_, outcome) in enumerate(plan):
+            if outcome is not None:
+                decider.force(count, outcome)
+        decider.force(3, (B_SKIP, B_DIRECT)[lane % 2], col_zero=(0, 15, 6, 9)[lane])
+
+        def style_for(count, header):
+            return MbStyle(special=make_fixed(plan[count][0]))
+
+        headers = itertools.islice(mb_headers(lane, [picture], 1), len(plan))
+        builder.run_lane(lane, headers, style_for, decider)
+    return builder
+
+
+def case_direct_edge(lambdas):
+    """B pictures 2 to 4 MBs wide in which every MB of the last column below the first row is a skip or direct MB.
+
+    Only such an MB in the second row can store other references when its A and D blocks are taken after the
+    commit, because further down the MB above is a direct MB with the same references in every block. The
+    pictures are therefore three MBs high.
+    """
+    builder = CaseBuilder("direct_edge", 18, lambdas)
+    widths = (2, 3, 4, 3)
+    refs = ((2, 3), (3, 2), (4, 4), (2, 2))
+    for lane in range(4):
+        width = widths[lane]
+        n0, n1 = refs[lane]
+        pictures = []
+        for index in range(12 // width):
+            slices = [SliceSpec(0, 3 + index, 22 + 3 * index + lane, (lane + index) % 3, n0, n1)]
+            if index % 3 == 2:
+                slices.append(SliceSpec(width + 1, 40 + index, 30, (lane + 1) % 3, n0, n1))
+            pictures.append(PictureSpec(width, 3, slices))
+        schedule = [INTRA, SHAPE_8X16, SHAPE_16X8, INTRA, SHAPE_8X8, SHAPE_16X16] * 4
+        decider = Decider(builder.rng, schedule, 4, [7 * lane], junk=0.3)
+
+        def decide(count, header, result, decider=decider):
+            if header.x == header.width - 1 and header.y > 0:
+                decider.force(count, builder.rng.choice((B_SKIP, B_DIRECT)))
+            return decider(count, header, result)
+
+        def style_for(count, header, decider=decider):
+            if header.x == header.width - 1 and header.y == 0:
+                decider.force(count, SHAPE_8X16)
+                return MbStyle(motion=200, jitter=20, special=special_split_refs)
+            kind = count % 3
+            if kind == 0:
+                return MbStyle(motion=12, jitter=3, detail=1.5)
+            if kind == 1:
+                return MbStyle(motion=200, jitter=30, invalid=0.05, detail=0.3)
+            return MbStyle(motion=1500, jitter=300, detail=3.0)
+
+        builder.run_lane(lane, mb_headers(lane, pictures, 1), style_for, decide, order="shuffled",
+                         junk_for=lambda c, h: 1 if c % 6 == 2 else 0, magnitude=150)
+    return builder
+
+
 def build_all():
     lambdas = default_lambdas()
     pslice_lambdas = list(lambdas)
@@ -743,6 +898,8 @@ def build_all():
         case_short(lambdas),
         case_nodecision(lambdas),
         case_rare(lambdas),
+        case_direct_line(lambdas),
+        case_direct_edge(lambdas),
     ]
 
 
@@ -766,6 +923,8 @@ def coverage_misses(builders):
         ("rare", "direct MBs whose references depend on C"),
         ("rare", "MBs leaving an mvd prefix context at MPS 0"),
         ("rare", "MBs whose 16x16 J is below every 8x8 SAD"),
+        ("direct_line", "MBs sensitive to a late direct line word"),
+        ("direct_edge", "MBs sensitive to a late direct line word"),
     ]
     for name, key in needs:
         if not cases[name].checks[key]:

@@ -1428,6 +1428,19 @@ module re_top_tb;
     check_idle_status({"after ", name});
   endtask
 
+  // Final decisions in the cycle after the fourth beat, with the stream and decisions at full rate
+  task automatic test_direct_line();
+    watchdog_ns = 20000.0;
+    phase_name = "direct_line traffic";
+    source_mode = SOURCE_INTERLEAVE;
+    ready_mode = READY_ALWAYS;
+    final_delay_min = 1;
+    final_delay_max = 1;
+    wait_traffic_done(10000);
+    check_counters(no_base, 0);
+    check_idle_status("after direct_line");
+  endtask
+
   // Bursts of one lane's MB at a time
   task automatic test_burst();
     watchdog_ns = 30000.0;
@@ -2225,12 +2238,12 @@ module re_top_tb;
       sensor_poller();
     join_none
     set_seeds(test_name == "pslice" ? 11 : test_name == "bslice" ? 23 : test_name == "edges" ? 7 :
-              test_name == "rare" ? 5 : 1);
+              test_name == "rare" ? 5 : test_name == "direct_edge" ? 29 : 1);
 
     // First case, λ table and RUN
     case (test_name)
       "workload", "rst_main", "rst_ahb", "commit": start_case("workload");
-      "pslice", "bslice", "rare": start_case(test_name);
+      "pslice", "bslice", "rare", "direct_line", "direct_edge": start_case(test_name);
       "burst", "rst_sens": start_case("short");
       "edges": start_case("nodecision");
       "sensor": bring_up();
@@ -2258,8 +2271,16 @@ module re_top_tb;
 
   initial begin : slice_run
     await_prologue();
-    if (test_name == "pslice" || test_name == "bslice" || test_name == "rare") begin
+    if (test_name == "pslice" || test_name == "bslice" || test_name == "rare" || test_name == "direct_edge") begin
       test_random_case(test_name);
+      finish_bench();
+    end
+  end
+
+  initial begin : direct_line_run
+    await_prologue();
+    if (test_name == "direct_line") begin
+      test_direct_line();
       finish_bench();
     end
   end
