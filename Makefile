@@ -34,7 +34,7 @@ STAGES_THROUGH = +$(STAGE_KEYS) --make '$(MAKE)' through $(STAGE_REBASE)
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views lane-views-write \
         lane-redo lane-do top-do lane-eco top-eco lane-eco-stage lane-eco-stage-run top-eco-stage top-eco-stage-run \
-        top-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
+        top-eco-final lane-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
         stage-status check ci lane-ci pictures pictures-final clean
 
 synth: lane-synth top-synth
@@ -161,6 +161,19 @@ lane-eco-stage-run:
 	  $(LANE) do-finish && $(LANE) do-gds && \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \
 	fi
+	$(MAKE) lane-eco-final
+
+# The lane's last ECO round, on the extraction of the ECO's route: threshold-voltage swaps alone
+# (LANE_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
+LANE_ECO_FINAL_STEPS ?= clockvt setupvt
+lane-eco-final:
+	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
+	  ECO_STEPS="$(LANE_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "
+	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
+	  $(LANE) do-finish && $(LANE) do-gds && \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_final ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="final: "; \
+	fi
 	cat $(LANE_REPORTS)/eco.rpt
 
 # The top's ECO stage runs three rounds. The first splits slow clock nets and repairs slew and setup
@@ -192,7 +205,7 @@ top-eco-stage-run:
 
 # The top's last ECO round, on the extraction of the second round's route: threshold-voltage swaps
 # alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
-TOP_ECO_FINAL_STEPS ?= slewvt clockvt holdvt
+TOP_ECO_FINAL_STEPS ?= slewvt clockvt holdvt setupvt
 top-eco-final: $(LANE_VIEWS)/re_lane.lef
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
 	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "

@@ -69,6 +69,14 @@ export SLEW_MARGIN = 20
 # ECO stage: a clock pin over 82 ps at the slow corner (about 56 ps at typical, where sign-off's
 # limit is 60) gets a faster driver (flow/scripts/eco.tcl). The rebuild had one pin at 60.05 ps.
 export ECO_CLOCK_SLEW_PS = 82
+# Last ECO round (make lane-eco-final), on the extraction of the ECO's route. A clock sink over
+# 60 ps at SS gets a faster driver: the route left a leaf at 82.1 ps at SS and a flop's clock pin at
+# 61.7 ps at TT. An endpoint under 5 ps of setup gets its path's cells on a faster threshold
+# voltage, where their outputs keep 15 ps of hold: the reroute of the hold repair left one SRAM
+# data pin at -6.2 ps.
+export ECO_CLOCK_VT_PS = 60
+export ECO_SETUP_VT_PS = 5
+export ECO_SETUP_VT_HOLD_PS = 15
 export CTS_MAX_BUFFER_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1

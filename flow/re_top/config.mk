@@ -110,6 +110,10 @@ export ECO_CLOCK_VT_PS = 60
 # 15 ps margin (runs/diagnostics_ninth_pass.txt).
 export ECO_HOLD_VT_PS = 2
 export ECO_HOLD_VT_SETUP_PS = 50
+# setupvt: an endpoint under 5 ps of setup gets its path's cells on a faster threshold voltage
+# where their outputs keep 15 ps of hold, as in the lane's last round
+export ECO_SETUP_VT_PS = 5
+export ECO_SETUP_VT_HOLD_PS = 15
 # The first round routes the whole top again from the guides (flow/scripts/eco.tcl): routed
 # incrementally in the fifth and sixth passes, it stopped on DRT-1231 at an untouched pin in every
 # attempt, also after the wires of that pin's net were destroyed (runs/eco_top_sixth_pass.txt). The

@@ -9,7 +9,7 @@
 # 5_route.odb without routing. Every pass adds a row to reports/eco.rpt (ECO_REPORT_ONLY=1 adds
 # only the row of the database as it stands, after the finish stage).
 # ECO_STEPS (default "clock lanepins design setup hold"; "repeaters", "slewvt", "clockvt",
-# "lanehold" and "holdvt" are the others)
+# "lanehold", "holdvt" and "setupvt" are the others)
 # chooses the repairs; ECO_DRY=1 stops after the repairs and their report, and writes nothing.
 # The nets that the repairs change are timed with wire-load models (EST-0027: no estimate beside
 # the SPEF; an estimate read before it stops the repair with EST-0104), so the row after the repair
@@ -407,6 +407,76 @@ if {"lanehold" in $steps || "holdvt" in $steps} {
   incr swapped $hold_vt
   utl::info FLW 1013 "ECO: [dict size $short] endpoints short of hold; $hold_vt launching flops on a slower threshold voltage."
 }
+# Setup in the last round, by threshold voltage. An endpoint under ECO_SETUP_VT_PS of setup slack
+# gets the combinational cells of its worst path on the next faster threshold voltage, one pass a
+# path and at most three passes; a cell whose output reads under ECO_SETUP_VT_HOLD_PS of hold slack
+# keeps its voltage. Flops and clock cells are left alone. The hold repair of the lane's ECO is
+# routed with its neighbours, and the reroute cost one endpoint 7.4 ps of setup (-6.2 ps after it).
+if {"setupvt" in $steps} {
+  foreach name {ECO_SETUP_VT_PS ECO_SETUP_VT_HOLD_PS} {
+    if {![info exists ::env($name)]} {
+      utl::error FLW 1050 "ECO: the setupvt step needs $name."
+    }
+  }
+  set setup_vt 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # names first: a swap leaves the other path ends of the search stale
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_VT_PS) \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [get_property $path_end endpoint]]
+    }
+    if {[llength $endpoints] == 0} {
+      break
+    }
+    set pass_swaps 0
+    foreach endpoint $endpoints {
+      set target [get_pins -quiet $endpoint]
+      if {$target eq ""} {
+        set target [get_ports $endpoint]
+      }
+      set path_end [lindex [find_timing_paths -to $target -path_delay max -group_path_count 1] 0]
+      set slack [get_property $path_end slack]
+      if {$slack >= $::env(ECO_SETUP_VT_PS)} {
+        continue
+      }
+      foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set to [next_vt [$master getName] faster]
+        if {$to eq "NULL"} {
+          continue
+        }
+        set hold [pin_value $iterm slack_min]
+        if {$hold < $::env(ECO_SETUP_VT_HOLD_PS)} {
+          continue
+        }
+        $inst swapMaster $to
+        incr pass_swaps
+        utl::info FLW 1051 [format "ECO: %s -> %s on the path to %s (setup %.2f ps, hold at its output %.2f ps)." \
+          [$inst getName] [$to getName] $endpoint $slack $hold]
+      }
+    }
+    incr setup_vt $pass_swaps
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_VT_PS) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    utl::warn FLW 1052 [format "ECO: %s still reads %.2f ps of setup." \
+      [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  incr swapped $setup_vt
+  utl::info FLW 1053 "ECO: $setup_vt cells on a faster threshold voltage for setup."
+}
+
 remove_fillers
 global_route -start_incremental
 set before [snapshot $block]
