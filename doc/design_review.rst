@@ -304,11 +304,13 @@ none changes the architecture.
      - The planned 52,000 cells per lane and the 54% utilisation were read
        as a routed figure.
      - minor
-     - The plan's lane size follows the first synthesis (59,000 cells); 54%
-       is the placement utilisation from which the outline is derived, held
-       by make check, with the routed figure beside it.
-     - make check-final on the signed-off lane: 53.7% placed, 57.6% routed
-       (runs/own_checks_lane_fourth_pass.txt)
+     - The lane's size is a listed miss against the specification's 52,000
+       cells (the plan's Size and utilisation); 54% is the placement
+       utilisation from which the outline is derived, held by make check,
+       with the routed figure beside it.
+     - size: 59,545 synthesised cells, 14.5% over 52,000
+       (runs/twelfth_pass.rst); make check-final on the signed-off lane:
+       53.7% placed, 57.6% routed (runs/own_checks_lane_fourth_pass.txt)
    * - H1
      - Release 1.0's timing views carry no on-chip-variation derate: at the
        lane's inputs the derates take 10.4 to 13.2 ps of hold at FF and

@@ -86,15 +86,20 @@ from the first synthesis, and never overridden at the top.
 Size and utilisation
 --------------------
 
-The first plan estimated 52,000 ASAP7 cells per lane, the requirements'
-26,000 generic cells at about two ASAP7 cells each. The first synthesis gave
-58,841 cells and 7,828 flops at three engines (runs/first_synthesis.rst), so
-the planned lane size is now 59,000 cells. The estimate missed the storage
-that lets the four walks overlap: a context bank per walk, the per-reference
-slot store of the predictor and the four-beat fetch FIFO. The engine count
-cannot bring it back, since each engine is about 1.4% of the lane, and two
-engines miss the 450-cycle budget. The top's 21,900 cells stay inside its
-planned 28,000. The sign-off size bar is the locked one and does not move.
+The requirements size each lane at about 26,000 cells, the top at about
+14,000 and the subsystem at about 118,000. The specification's limits carry
+these as 52,000 ASAP7 cells per lane and 28,000 for the top, at about two
+ASAP7 cells a generic cell. The lane misses its size. Synthesis gives 59,545
+cells at three engines (runs/twelfth_pass.rst), 14.5% over 52,000 and 2.29
+times the required 26,000. With the top's own 22,425 cells (its RTL is
+unchanged since runs/signoff_re_top_ninth_pass.txt) the subsystem comes to
+260,605 cells against 2 x 118,000 = 236,000. The estimate missed the storage that
+lets the four walks overlap: a context bank per walk, the per-reference slot
+store of the predictor and the four-beat fetch FIFO. The engine count cannot
+bring it back, since each engine is about 1.4% of the lane, and two engines
+miss the 450-cycle budget. Sign-off's size check passes the lane, because its
+bar is 1.5 times the locked figure, but the size stays a listed miss. The
+top's own cells stay inside 28,000.
 
 The lanes' 54% utilisation is a placement figure: the placed cells (the
 synthesised cells with scan flops, port buffers, taps and placement repair)

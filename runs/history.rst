@@ -207,3 +207,14 @@ that flat timing did not see. With the arcs tabled over the data edge, the
 lanes' inputs agree with flat timing within 2 ps. The top is being built
 again on the mended views (runs/eleventh_pass.rst).
 
+
+Twelfth pass
+------------
+
+The lane's line word of a B skip or B direct MB took its spatial direct
+references after the commit had changed the left and D registers; it was
+mended and two bench runs cover it. The lane was laid out again: it missed
+setup by 6.2 ps after its ECO's reroute and the TT clock slew limit by
+1.7 ps. A last ECO round of threshold-voltage swaps mends the setup, and one
+clock pin stays 0.35 ps over. The interface notes and the plan's size
+figures were completed (runs/twelfth_pass.rst).

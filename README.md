@@ -47,7 +47,7 @@ under `make release` (runs/signoff_re_lane_eleventh_pass.txt).
 | Crossings, structure | pass | pass at both levels with listed entries | lane run; top run |
 | Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | top run; ninth pass for the lane |
 | Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20 (29 of 30 in the ninth pass, where the tool set one mutant aside and drew another); top 26 of 30 and 18 of 20 | lane run; top run; ninth pass; doc/verification.rst |
-| Lane size | planned 59,000 cells (from the first synthesis, doc/plan.rst) | 58,544 | lane run |
+| Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells (subsystem about 118,000, limit 2 x 118,000) | **missed**: 58,544, 12.6% over 52,000 (release 1.0); 59,545, 14.5% over, at the head (subsystem 260,605, doc/plan.rst) | lane run; runs/twelfth_pass.rst |
 | Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | own checks (make check-final) |
 | Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | own checks (make check-final) |
 | SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.8% | own checks (make check-final) |
@@ -71,6 +71,19 @@ The ninth pass's runs give every figure of the table again, the lane's
 mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
 
 ## Open
+
+- The head mends the spatial direct references in the line word of a B
+  skip or B direct MB (commit 1f5ab28, bench runs direct_line and
+  direct_edge). No layout of the head is signed off: its lane missed
+  setup by 6.2 ps at one SRAM data pin and the clock slew limit at TT by
+  1.7 ps at one flop. The lane's new last ECO round (b4c3440) mends the
+  setup and leaves that clock pin at 60.348 ps against 60 ps
+  (runs/twelfth_pass.rst). The top is not rebuilt on the head. Every
+  figure of the table above is release 1.0's (commit 97828cd) except the
+  lane size at the head.
+- The lane's size misses the specification's 52,000 cells (doc/plan.rst,
+  Size and utilisation). Sign-off's size check passes it, since its bar is
+  1.5 times the locked figure.
 
 - Release 1.1 is being built and is not signed off. Its changes are on
   main: the timing views carry the on-chip-variation derates, are timed
