@@ -14,8 +14,9 @@ Lane build
 ``make lane-views THREADS=14`` in a clean clone of 1f5ab28 with an empty
 build folder (/var/cache/aktobe-r13), 12,308 s:
 
-- synthesis: 59,545 cells in sign-off's size check (58,544 for release
-  1.0). Trial syntheses of the neighbour store alone gave 58,550 cells in
+- synthesis: 59,545 cells (``signoff run signoff/re_lane.toml --only
+  lock,size`` on that build's netlist: ``figures: synth_cells=59545``;
+  58,544 for release 1.0). Trial syntheses of the neighbour store alone gave 58,550 cells in
   Yosys's statistics for the RTL before the mend, 59,551 for 1f5ab28 and
   59,219 for a variant that captures the references with the direct
   vectors; the variant was not taken, since the layout had begun;
@@ -66,9 +67,10 @@ that copy:
    figures: period_ns=1.111 setup_slack_ns=0.024157 hold_slack_ns=0.008247
 
 So the round mends setup but leaves one clock pin 0.35 ps over the TT slew
-limit. Its leaf is wire-bound; a faster driver took 1.3 ps off. It needs a
-split of that leaf or a lower ECO_CLOCK_SLEW_PS in the ECO's first round,
-which was not tried.
+limit; the faster drivers took 1.3 ps off it. Whether its leaf is bound by
+the wire or by the driver was not measured. A split of that leaf or a lower
+ECO_CLOCK_SLEW_PS in the ECO's first round was not tried. The setupvt step
+in the top's last round has not run on a top.
 
 ``make signoff THREADS=14 SIGNOFF_RECORD=1`` was started from a clean clone
 of b4c3440 in the same build folder and redid the lane's ECO stage; it was
