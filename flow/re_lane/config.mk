@@ -69,6 +69,12 @@ export SLEW_MARGIN = 20
 # ECO stage: a clock pin over 82 ps at the slow corner (about 56 ps at typical, where sign-off's
 # limit is 60) gets a faster driver (flow/scripts/eco.tcl). The rebuild had one pin at 60.05 ps.
 export ECO_CLOCK_SLEW_PS = 82
+# A routed clock net over 60 ps at a sink at the slow corner is split in two in the ECO's first
+# round, ahead of its repairs and its reroute (flow/scripts/eco.tcl). The twelfth pass's reroute left
+# clknet_leaf_65_clk_regs at 82.1 ps at SS. With its driver, a BUFx24, on SLVT by the last round,
+# its 18 sinks still read 80.5 ps at SS and 60.348 ps at TT, against sign-off's 60 ps: a faster
+# driver no longer mends it, a shorter wire may.
+export ECO_CLOCK_SPLIT_PS = 60
 # Last ECO round (make lane-eco-final), on the extraction of the ECO's route. A clock sink over
 # 60 ps at SS gets a faster driver: the route left a leaf at 82.1 ps at SS and a flop's clock pin at
 # 61.7 ps at TT. An endpoint under 5 ps of setup gets its path's cells on a faster threshold
