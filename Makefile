@@ -152,20 +152,38 @@ lane-eco-stage:
 top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 	$(STAGES_THROUGH) re_top top-eco-stage
 
+# The lane's ECO stage runs three rounds, as the top's does. The first splits slow clock nets and
+# repairs slew, setup and hold (ECO_STEPS of config.mk), and routes the nets it changed and those
+# beside the cells it moved. The second repairs hold (LANE_ECO_SECOND_STEPS) on the extraction of
+# that routing and routes only what it touched: the first round times the nets it changes, the split
+# clock nets among them, with wire-load models, and in the thirteenth pass its route left one SRAM
+# data pin at -14.9 ps of hold at FF behind a split leaf. The last round, make lane-eco-final, swaps
+# threshold voltages. The table's rows begin with "first:", "second:" and "final:".
+LANE_ECO_SECOND_STEPS ?= hold
 lane-eco-stage-run:
 	rm -f $(LANE_REPORTS)/eco.rpt $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
 	$(call eco_base,$(LANE),$(LANE_RESULTS))
-	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_TABLE_PREFIX="first: "
 	$(call eco_route,$(LANE),$(LANE_RESULTS))
 	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
 	  $(LANE) do-finish && $(LANE) do-gds && \
-	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1; \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="first: "; \
+	fi
+	rm -f $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
+	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_second \
+	  ECO_STEPS="$(LANE_ECO_SECOND_STEPS)" ECO_TABLE_PREFIX="second: "
+	$(call eco_route,$(LANE),$(LANE_RESULTS),eco_route_second)
+	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
+	  $(LANE) do-finish && $(LANE) do-gds && \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_second ECO_REPORT_ONLY=1 \
+	    ECO_TABLE_PREFIX="second: "; \
 	fi
 	$(MAKE) lane-eco-final
 
-# The lane's last ECO round, on the extraction of the ECO's route: threshold-voltage swaps alone
-# (LANE_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
-LANE_ECO_FINAL_STEPS ?= clockvt setupvt
+# The lane's last ECO round, on the extraction of the second round's route: threshold-voltage swaps
+# alone (LANE_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
+LANE_ECO_FINAL_STEPS ?= clockvt holdvt setupvt
 lane-eco-final:
 	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
 	  ECO_STEPS="$(LANE_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "

@@ -83,6 +83,11 @@ export ECO_CLOCK_SPLIT_PS = 60
 export ECO_CLOCK_VT_PS = 60
 export ECO_SETUP_VT_PS = 5
 export ECO_SETUP_VT_HOLD_PS = 15
+# Last round: an endpoint under 2 ps of hold gets its launching flop on a slower threshold voltage
+# where that flop's output keeps 50 ps of setup (holdvt), after the second round's hold repair and
+# route.
+export ECO_HOLD_VT_PS = 2
+export ECO_HOLD_VT_SETUP_PS = 50
 export CTS_MAX_BUFFER_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
