@@ -523,10 +523,22 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router
      -
      - eleventh_pass.rst, eco_eleventh_pass.txt, boundary_eleventh_pass.txt
+   * - make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clones of 24b4718, then cc166e4) on the twelfth pass's build folder: the lane from its ECO stage, with clock splits and a second hold round
+     - re_lane
+     - sign-off: SIGNOFF PASS in the recording run (28 checks)
+     - +22.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 from the router, deck clean
+     - 8,219
+     - thirteenth_pass.rst, eco_thirteenth_pass.txt, signoff_re_lane_thirteenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
-re_top_final.png (the final layouts, ``make pictures-final``).
+re_top_final.png (the final layouts, ``make pictures-final``);
+re_lane_final_thirteenth_pass.png is the thirteenth pass's signed-off lane,
+written by the same rule.
 re_lane_final.png is the signed-off lane of the clean-clone build
 (seventh pass) and re_top_final.png the signed-off top of the eighth pass, and
 re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit

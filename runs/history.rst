@@ -218,3 +218,14 @@ setup by 6.2 ps after its ECO's reroute and the TT clock slew limit by
 1.7 ps. A last ECO round of threshold-voltage swaps mends the setup, and one
 clock pin stays 0.35 ps over. The interface notes and the plan's size
 figures were completed (runs/twelfth_pass.rst).
+
+Thirteenth pass
+---------------
+
+The lane's last clock pin over the TT slew limit hung on a leaf whose far
+flops read 65 ps at SS. The lane's ECO now splits slow clock nets in its
+first round, and a second round repairs hold on the extraction of the first
+round's route, since one split moved an SRAM's clock and left its data pin
+14.9 ps short of hold. The lane was built again from its ECO stage and
+signed off (SIGNOFF PASS, setup +22.3 ps, hold +9.2 ps, clock slew 47.8 ps
+at TT). The top was being rebuilt on its views (runs/thirteenth_pass.rst).

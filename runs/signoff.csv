@@ -1,17 +1,17 @@
 name,figure,value
 re_lane,bench_cycles_per_mb,375
-re_lane,cell_area_um2,8117.58
+re_lane,cell_area_um2,8219.2
 re_lane,core_area_um2,16912.8
 re_lane,die_area_um2,17489
 re_lane,excepted_endpoints,0
 re_lane,exceptions,2
-re_lane,hold_slack_ns,0.009649
+re_lane,hold_slack_ns,0.009169
 re_lane,period_ns,1.111
-re_lane,power_mw,30.7663
-re_lane,setup_slack_ns,0.026311
-re_lane,synth_cells,58544
-re_lane,timed_endpoints,32776
-re_lane,wire_length_um,346924
+re_lane,power_mw,30.8932
+re_lane,setup_slack_ns,0.022276
+re_lane,synth_cells,59545
+re_lane,timed_endpoints,32898
+re_lane,wire_length_um,350400
 re_top,bench_cycles_per_mb,375
 re_top,cell_area_um2,5201.71
 re_top,core_area_um2,138885

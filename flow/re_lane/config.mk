@@ -70,10 +70,10 @@ export SLEW_MARGIN = 20
 # limit is 60) gets a faster driver (flow/scripts/eco.tcl). The rebuild had one pin at 60.05 ps.
 export ECO_CLOCK_SLEW_PS = 82
 # A routed clock net over 60 ps at a sink at the slow corner is split in two in the ECO's first
-# round, ahead of its repairs and its reroute (flow/scripts/eco.tcl). The twelfth pass's reroute left
-# clknet_leaf_65_clk_regs at 82.1 ps at SS. With its driver, a BUFx24, on SLVT by the last round,
-# its 18 sinks still read 80.5 ps at SS and 60.348 ps at TT, against sign-off's 60 ps: a faster
-# driver no longer mends it, a shorter wire may.
+# round, ahead of its repairs and its reroute (flow/scripts/eco.tcl). In the twelfth pass the flop
+# u_ctx.committed[25][3] on clknet_leaf_38_clk_regs read 65.2 ps at SS and 60.348 ps at TT, against
+# sign-off's 60 ps, with the leaf's BUFx24 already on SLVT; after the split of that leaf it read
+# 45.6 ps at SS (runs/thirteenth_pass.rst).
 export ECO_CLOCK_SPLIT_PS = 60
 # Last ECO round (make lane-eco-final), on the extraction of the ECO's route. A clock sink over
 # 60 ps at SS gets a faster driver: the route left a leaf at 82.1 ps at SS and a flop's clock pin at

@@ -74,13 +74,19 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
 
 - The head mends the spatial direct references in the line word of a B
   skip or B direct MB (commit 1f5ab28, bench runs direct_line and
-  direct_edge). No layout of the head is signed off: its lane missed
-  setup by 6.2 ps at one SRAM data pin and the clock slew limit at TT by
-  1.7 ps at one flop. The lane's new last ECO round (b4c3440) mends the
-  setup and leaves that clock pin at 60.348 ps against 60 ps
-  (runs/twelfth_pass.rst). The top is not rebuilt on the head. Every
-  figure of the table above is release 1.0's (commit 97828cd) except the
-  lane size at the head.
+  direct_edge). **The head's lane is signed off; its top is not.** The
+  lane, built by `make signoff THREADS=14 SIGNOFF_RECORD=1` from a clean
+  clone of cc166e4, says SIGNOFF PASS in a recording run (28 checks):
+  setup +22.3 ps at SS, hold +9.2 ps at FF, clock pin slew 47.8 ps at TT,
+  port skew 17.3 ps, bench 9 of 9, gatesim 12 of 12, mutants 93.3% and
+  95%, IR drop 0.41%, 30.89 mW (runs/thirteenth_pass.rst,
+  runs/signoff_re_lane_thirteenth_pass.txt; the lane's rows of
+  runs/signoff.csv). Its ECO stage splits slow clock nets and repairs hold
+  in a second round on the first round's routed extraction. The top was
+  being rebuilt on that lane's views, in detailed routing, when this was
+  written: its ECO stage, its sign-off, the own checks and a release run
+  are still to run on the head. Every figure of the table above is release
+  1.0's (commit 97828cd) except the lane size at the head.
 - The lane's size misses the specification's 52,000 cells (doc/plan.rst,
   Size and utilisation). Sign-off's size check passes it, since its bar is
   1.5 times the locked figure.
@@ -109,11 +115,10 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   stg_rd_addr above all, differ by up to 9.2 ps of setup at SS and 14.2 ps
   of hold at FF, so `make boundary-timing` would fail
   (runs/boundary_eleventh_pass.txt).
-- The one-command run was not repeated at the head. Later commits change
-  eco.tcl, whose decisions dry runs show unchanged
-  (runs/diagnostics_ninth_pass.txt, sections 2 and 3), and diagnostic
-  scripts. It ran without `--record`, and no release run was made on its
-  build.
+- The one-command run from an empty build folder was last made in the
+  ninth pass (commit 6057764). At the head it ran on a build folder that
+  kept the lane's stages through its finish stage from the twelfth pass's
+  build of the same RTL and flow, and redid the rest.
 - The lane's mutant 15 survived the eleventh pass's recording run and was
   killed in its release run on the same layout; the cause was not traced
   (runs/signoff_re_lane_eleventh_pass.txt).
