@@ -227,5 +227,5 @@ flops read 65 ps at SS. The lane's ECO now splits slow clock nets in its
 first round, and a second round repairs hold on the extraction of the first
 round's route, since one split moved an SRAM's clock and left its data pin
 14.9 ps short of hold. The lane was built again from its ECO stage and
-signed off (SIGNOFF PASS, setup +22.3 ps, hold +9.2 ps, clock slew 47.8 ps
-at TT). The top was being rebuilt on its views (runs/thirteenth_pass.rst).
+signed off (SIGNOFF PASS, setup +22.3 ps, hold +9.2 ps, worst clock pin slew
+47.8 ps). The top was being rebuilt on its views (runs/thirteenth_pass.rst).

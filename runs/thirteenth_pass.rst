@@ -13,10 +13,12 @@ The leaf behind the pin
 
 On the twelfth pass's lane after its last round (the copy of
 runs/twelfth_pass.rst), an OpenROAD session with the slow corner's Liberty,
-6_final.sdc and 6_final.spef read each clock sink's slew (a probe outside
-the repository). The pin hangs on clknet_leaf_38_clk_regs, 17 sinks on a
+6_final.sdc and 6_final.spef read each clock sink's slew
+(scripts/probe_load.tcl and the probes beside it, outputs in
+runs/probe_thirteenth_pass.txt). The pin
+hangs on clknet_leaf_38_clk_regs, 17 sinks on a
 BUFx24 on SLVT at (27.6, 73.8) um: its flops read 31 to 48 ps, but the
-u_ctx.committed[25][*] flops 5 to 6 um below and 5 um left read 54.5 to
+u_ctx.committed[25][*] flops 4 to 5 um below and 5 to 6 um left read 54.5 to
 65.2 ps, the pin itself 65.2 ps at SS. The leaf's worst sink in the ECO's
 table, clknet_leaf_65_clk_regs at 80.5 ps at SS, is an SRAM's clock pin
 (u_nbr.gen_line[5].u_line.u_mem/clk, 29 um from its driver), which
@@ -82,7 +84,8 @@ signoff/re_lane.toml -j 4 --record`` beside the top's build, 2,762 s
    SIGNOFF PASS re_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 - setup +22.3 ps at SS, hold +9.2 ps at FF and +24.5 ps at SS;
-- clock pin slew 47.8 ps at TT (worst), port skew 17.3 ps;
+- worst clock pin slew 47.8 ps (sign-off's clock_slew_ps; the check's
+  limit is 60 ps at TT), port skew 17.3 ps;
 - bench 9 of 9, gatesim 12 of 12, equivalence and RTL comparison pass;
 - lines 99.25%, branches 99.29%; mutants 93.3% of the main draw and 95% of
   the control draw;
@@ -107,3 +110,22 @@ CI
 
 ``.ci/run`` on clean clones with an empty HOME passed on 24b4718 (about
 32 min) and on cc166e4 (2,001 s), beside the lane's build.
+
+Weaknesses
+----------
+
+- The second round mends the hold that the split cost, not its cause: the
+  first round times split clock nets with wire-load models, and the span
+  cut put an SRAM's clock pin on a clone whose output wire reached it late.
+  Timing the split nets with an estimate, or keeping macro clock pins on
+  the original driver, was not tried.
+- The split's trigger counts the SRAM clock pins, which sign-off's clock
+  slew check did not name in either pass; leaf 65 was split for an SRAM
+  pin alone, and its clone's SRAM pin still reads 75.1 ps at SS (its TT
+  reading was not measured).
+- lane-eco-stage-run repeats the round structure of top-eco-stage-run in
+  the Makefile; merging them would change the lane ECO stage's key and
+  redo it, and was left for the next layout change.
+- The probes (scripts/probe_*.tcl) are diagnostics that no make target or
+  CI runs; probe_clock_net.tcl was seen to stop on an instance pattern that
+  matches nothing, the others were not run on a bad input.

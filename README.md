@@ -77,8 +77,8 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   direct_edge). **The head's lane is signed off; its top is not.** The
   lane, built by `make signoff THREADS=14 SIGNOFF_RECORD=1` from a clean
   clone of cc166e4, says SIGNOFF PASS in a recording run (28 checks):
-  setup +22.3 ps at SS, hold +9.2 ps at FF, clock pin slew 47.8 ps at TT,
-  port skew 17.3 ps, bench 9 of 9, gatesim 12 of 12, mutants 93.3% and
+  setup +22.3 ps at SS, hold +9.2 ps at FF, worst clock pin slew
+  47.8 ps (limit 60 ps at TT), port skew 17.3 ps, bench 9 of 9, gatesim 12 of 12, mutants 93.3% and
   95%, IR drop 0.41%, 30.89 mW (runs/thirteenth_pass.rst,
   runs/signoff_re_lane_thirteenth_pass.txt; the lane's rows of
   runs/signoff.csv). Its ECO stage splits slow clock nets and repairs hold
