@@ -121,11 +121,20 @@ Weaknesses
   the original driver, was not tried.
 - The split's trigger counts the SRAM clock pins, which sign-off's clock
   slew check did not name in either pass; leaf 65 was split for an SRAM
-  pin alone, and its clone's SRAM pin still reads 75.1 ps at SS (its TT
-  reading was not measured).
+  pin alone. Its clone's SRAM pin, u_nbr.gen_line[5].u_line.u_mem/clk,
+  read 75.1 ps at SS in the first round (the ECO table) and, on the
+  signed-off lane, 73.5 ps at SS and **70.3 ps at TT**, over the 60 ps that
+  sign-off holds register clock pins to at TT. The other five SRAMs read
+  32.2 to 51.2 ps at TT (probe_clock_net.tcl with INSTS='*u_mem',
+  runs/probe_thirteenth_pass.txt). Sign-off's clock check reads register
+  clock pins only and passes; the SRAM's Liberty limit is met (electrical
+  check). Mending it needs a new lane ECO stage (a driver of the SRAM's
+  own, or the SRAM kept on the original driver), and with it a new top.
 - lane-eco-stage-run repeats the round structure of top-eco-stage-run in
   the Makefile; merging them would change the lane ECO stage's key and
   redo it, and was left for the next layout change.
 - The probes (scripts/probe_*.tcl) are diagnostics that no make target or
   CI runs; probe_clock_net.tcl was seen to stop on an instance pattern that
-  matches nothing, the others were not run on a bad input.
+  matches nothing and on an instance with neither a CLK nor a clk pin
+  (clkbuf_leaf_65_clk_regs_eco_split), the others were not run on a bad
+  input.

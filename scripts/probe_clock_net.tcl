@@ -1,5 +1,5 @@
 # Diagnostic probe: each sink of the clock nets that NETS names, or of the clock net of each instance
-# whose name matches a pattern in INSTS, with master, place (um), slew and arrival at the loaded
+# whose name matches a pattern in INSTS (its CLK pin, or clk for an SRAM), with master, place (um), slew and arrival at the loaded
 # corner. Loading in scripts/probe_load.tcl.
 source [file join [file dirname [info script]] probe_load.tcl]
 set block [ord::get_db_block]
@@ -16,7 +16,14 @@ foreach pattern [expr {[info exists ::env(INSTS)] ? $::env(INSTS) : ""}] {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       puts "INST [$inst getName]"
-      lappend nets [[$inst findITerm CLK] getNet]
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm clk]
+      }
+      if {$iterm eq "NULL"} {
+        error "probe: [$inst getName] has no CLK or clk pin"
+      }
+      lappend nets [$iterm getNet]
       incr found
     }
   }
