@@ -533,6 +533,26 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, deck clean
      - 8,219
      - thirteenth_pass.rst, eco_thirteenth_pass.txt, signoff_re_lane_thirteenth_pass.txt
+   * - make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clone of 918a3cb) on the same build folder: the lane's sign-off again on the same layout
+     - re_lane
+     - sign-off: SIGNOFF PASS in the recording run (28 checks), the same figures
+     - +22.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 from the router, deck clean
+     - 8,219
+     - fourteenth_pass.rst, signoff_re_lane_fourteenth_pass.txt
+   * - the same command's top, on the thirteenth pass's lane views, from detailed routing
+     - re_top
+     - ECO stage, second round's detailed routing (ended there, after DRT-1231 and a restart)
+     - +13.5 before the ECO, +3.7 after the first round's reroute
+     - 0
+     - -4.8 (+8.1 after the second round's repair, wire-load models)
+     - 0
+     - 0 from the router
+     -
+     - fourteenth_pass.rst, eco_fourteenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

@@ -229,3 +229,16 @@ round's route, since one split moved an SRAM's clock and left its data pin
 14.9 ps short of hold. The lane was built again from its ECO stage and
 signed off (SIGNOFF PASS, setup +22.3 ps, hold +9.2 ps, worst clock pin slew
 47.8 ps). The top was being rebuilt on its views (runs/thirteenth_pass.rst).
+
+Fourteenth pass
+---------------
+
+The same command, from a clean clone of 918a3cb on the same build folder,
+kept the head's lane and signed it off again with the same figures, and
+built the top on its views from detailed routing into its ECO stage.
+The top's detailed routing ended clean; its ECO stage's first round
+routed the whole top again (setup +13.5 to +3.7 ps), and the run was ended
+in the second round's routing after a DRT-1231 restart, so the top is not
+signed off. One of the lane's SRAM clock pins reads 70.3 ps at TT, over the
+60 ps that register clock pins are held to; sign-off does not read it
+(runs/fourteenth_pass.rst).
