@@ -552,7 +552,7 @@ this history; the runs of the fourth pass name commits of this history.
      - 0
      - 0 from the router
      -
-     - fourteenth_pass.rst, eco_fourteenth_pass.txt
+     - fourteenth_pass.rst, eco_fourteenth_pass.txt, top_build_fourteenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

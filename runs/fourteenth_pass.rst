@@ -11,9 +11,10 @@ The command
 
 ``make signoff THREADS=14 SIGNOFF_RECORD=1`` in a clean clone of commit
 918a3cb on the thirteenth pass's build folder (/var/cache/aktobe-r13),
-started 21:52 UTC (log /var/cache/aktobe-logs/r17.log). Between cc166e4 and
-918a3cb only documents, records, one comment in the lane's config and the
-diagnostic probes changed. The stage keys kept the lane through its views
+(make log /var/cache/aktobe-logs/r17.log; excerpts and the logs' times in
+runs/top_build_fourteenth_pass.txt). Between cc166e4 and 918a3cb only
+documents, records, one comment in the lane's config and the diagnostic
+probes changed. The stage keys kept the lane through its views
 (da5055947273) and the top through global routing (40fc8a81240b), both
 built by the thirteenth pass's run at cc166e4. They redid the rest:
 
@@ -44,24 +45,28 @@ Top
 The top's detailed routing on the lane's views (5_2_route) ended with 0
 violations after 8 iterations (11,233 after the first), 378,413 um of wire,
 in 1 h 58 min beside the lane's sign-off. Its hold repair before routing
-inserted 2,604 hold buffers at the tree and 164 at global routing (the
-flow's logs, 4_1_cts.log and 5_1_grt.log).
+inserted 2,604 hold buffers at the tree and 164 at global routing, which
+had no overflow (runs/top_build_fourteenth_pass.txt).
 
 Its ECO stage (runs/eco_fourteenth_pass.txt), three rounds:
 
 - first round, on the routed extraction: +13.5 ps of setup, -4.9 ps of
-  hold, 40 slew misses, no clock net over 60 ps. It added 48 buffers on 47
+  hold, 40 slew misses; no clock net was split and no clock driver
+  swapped (the top's thresholds, ECO_CLOCK_SPLIT_PS = 55 and
+  ECO_CLOCK_VT_PS = 60, in flow/re_top/config.mk). It added 48 buffers on 47
   nets for slew, and routed the whole top again from its guides
-  (ECO_REROUTE all, 29,498 nets; detailed routing about 1 h 10 min). After
+  (ECO_REROUTE all, 29,498 nets; the round's repair log was last written
+  at 23:59 UTC and its routing log at 01:43, so about 1 h 45 min). After
   it: +3.7 ps of setup, -4.8 ps of hold, 15 slew misses.
 - second round, on that extraction: 78 repeaters on 51 nets, 1 buffer for
   slew and 100 hold buffers (111 endpoints short); +3.7 and +8.1 ps with
   wire-load models on the changed nets; 1,626 nets to route again (328
   changed, 1,298 beside 179 new or moved cells). Its detailed routing
-  began at about 02:00 UTC: 6,189, 964, 848 and 14 violations after its
-  first four passes, then, at about 03:20 UTC, DRT-1231 (no access point)
-  at u_intake.gen_lane[0].entry1[12]$_DFF_P_/SE, a scan-enable pin on a
-  net that the round had not changed. The ECO's route script then
+  began after 01:57 UTC (the round's repair log): 6,189, 964, 848 and 14
+  violations after its first four passes, then, at 03:19 UTC (its routing
+  log), DRT-1231 (no access point)
+  at u_intake.gen_lane[0].entry1[12]$_DFF_P_/SE, a scan-enable pin
+  (net6149; whether the round had changed that net was not checked). The ECO's route script then
   destroys that net's wires too and starts the detailed routing again,
   as it did for the lane's second round in the thirteenth pass, whose
   DRT-1231 was also at a flop's scan-enable pin.
@@ -74,11 +79,14 @@ the same command starts the ECO stage again from its first round.
 SRAM clock pins
 ---------------
 
-Sign-off's clock slew check reads register clock pins. On the signed-off
-lane, probe_clock_net.tcl with the TT libraries
+On the signed-off lane, probe_clock_net.tcl with the TT libraries
 (runs/probe_thirteenth_pass.txt) read the six SRAMs' clock pins at 32.2 to
 51.2 ps, except u_nbr.gen_line[5].u_line.u_mem/clk at 70.3 ps (73.5 ps at
-SS). That pin sits at the far end of the clone that the lane's ECO split
+SS). Sign-off's own TT session gives the same six figures, and its clock
+slew item counts 7,988 of the tree's 7,994 clock pins and names 47.8 ps as
+its worst, so the six it leaves out are the SRAM pins
+(runs/signoff_re_lane_fourteenth_pass.txt, its last lines). Why it leaves
+macro clock pins out is not stated in its help. That pin sits at the far end of the clone that the lane's ECO split
 from clknet_leaf_65_clk_regs, 28 um from its driver (40 um along x and y). It meets the SRAM's
 Liberty limit (sign-off's electrical check), but it is over the 60 ps that
 register clock pins are held to at TT. It is listed as open.
@@ -88,8 +96,8 @@ Weaknesses
 
 - The top's ECO stage is one stage of make signoff: a stop inside it
   loses every finished round, and the next run starts its first round
-  again. Here its first round's full reroute took about 1 h 10 min and the
-  second round's reroute of 1,626 nets over an hour. Making each round a
+  again. Here its first round's full reroute took about 1 h 45 min and the
+  second round's reroute of 1,626 nets about 1 h 20 min before DRT-1231. Making each round a
   stage of its own would keep finished rounds; it changes the stage's key,
   which a rebuild of the ECO stage does not mind.
 - The first round's reroute cost setup: +13.5 ps before it, +3.7 ps after

@@ -126,8 +126,9 @@ Weaknesses
   signed-off lane, 73.5 ps at SS and **70.3 ps at TT**, over the 60 ps that
   sign-off holds register clock pins to at TT. The other five SRAMs read
   32.2 to 51.2 ps at TT (probe_clock_net.tcl with INSTS='*u_mem',
-  runs/probe_thirteenth_pass.txt). Sign-off's clock check reads register
-  clock pins only and passes; the SRAM's Liberty limit is met (electrical
+  runs/probe_thirteenth_pass.txt). Sign-off's clock slew item counts 7,988
+  of the tree's 7,994 clock pins, leaving out the six SRAM pins, and
+  passes (runs/signoff_re_lane_fourteenth_pass.txt); the SRAM's Liberty limit is met (electrical
   check). Mending it needs a new lane ECO stage (a driver of the SRAM's
   own, or the SRAM kept on the original driver), and with it a new top.
 - lane-eco-stage-run repeats the round structure of top-eco-stage-run in

@@ -85,16 +85,18 @@ mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
   that layout, signed it off again with the same figures
   (runs/signoff_re_lane_fourteenth_pass.txt), and built the top on its
   views through detailed routing (0 violations) and into its ECO stage
-  (runs/fourteenth_pass.rst, runs/eco_fourteenth_pass.txt). The top's ECO
+  (runs/fourteenth_pass.rst, runs/top_build_fourteenth_pass.txt,
+  runs/eco_fourteenth_pass.txt). The top's ECO
   stage, its sign-off, the own checks and a release run are still to run
   on the head. Every figure of the table above is release 1.0's (commit
   97828cd) except the lane size at the head.
 - One SRAM clock pin of the lane, u_nbr.gen_line[5].u_line.u_mem/clk,
   reads 70.3 ps at TT (73.5 ps at SS) on the head's signed-off lane, over
-  the 60 ps to which sign-off holds register clock pins at TT; sign-off's
-  clock slew check does not read SRAM clock pins, and the SRAM's Liberty
-  limit is met. The other five read 32.2 to 51.2 ps
-  (runs/probe_thirteenth_pass.txt). Mending it needs a new lane ECO stage
+  the 60 ps to which sign-off holds register clock pins at TT. Sign-off's
+  own TT session reads the same 70.3 ps, but its clock slew item counts
+  7,988 of the tree's 7,994 clock pins and leaves the six SRAM pins out;
+  the SRAM's Liberty limit is met. The other five read 32.2 to 51.2 ps
+  (runs/probe_thirteenth_pass.txt, runs/signoff_re_lane_fourteenth_pass.txt). Mending it needs a new lane ECO stage
   and a new top.
 - The lane's size misses the specification's 52,000 cells (doc/plan.rst,
   Size and utilisation). Sign-off's size check passes it, since its bar is
