@@ -553,12 +553,24 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router
      -
      - fourteenth_pass.rst, eco_fourteenth_pass.txt, top_build_fourteenth_pass.txt
+   * - make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clone of 3bfba2c) on the same build folder: the top's ECO stage (the second round's first routing attempt named ahead, fifteenth_pass.rst) and sign-off
+     - re_top
+     - sign-off: SIGNOFF FAIL in the recording run (27 passed; crossings and electrical failed)
+     - +25.3
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 from the router, deck clean
+     - 5,189
+     - fifteenth_pass.rst, eco_fifteenth_pass.txt, signoff_re_top_fifteenth_pass.txt, top_build_fifteenth_pass.txt, probe_fifteenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``);
 re_lane_final_thirteenth_pass.png is the thirteenth pass's signed-off lane,
-written by the same rule.
+written by the same rule, and re_top_final_fifteenth_pass.png the fifteenth
+pass's top after its ECO stage (not signed off), written by
+flow/scripts/picture_dump.tcl and flow/scripts/picture.py from its 6_final.odb.
 re_lane_final.png is the signed-off lane of the clean-clone build
 (seventh pass) and re_top_final.png the signed-off top of the eighth pass, and
 re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit

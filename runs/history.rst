@@ -242,3 +242,15 @@ in the second round's routing after a DRT-1231 restart, so the top is not
 signed off. One of the lane's SRAM clock pins reads 70.3 ps at TT, over the
 60 ps that register clock pins are held to; sign-off does not read it
 (runs/fourteenth_pass.rst).
+
+Fifteenth pass
+--------------
+
+The same command, from a clean clone of 3bfba2c on the same build folder,
+ran the top's ECO stage to its end (setup +29.7 ps and hold +5.4 ps after
+its last round) and the top's sign-off, which failed two checks: the first
+stage of the sensor alarm's synchroniser ends a scan chain, since the
+stitcher's test does not follow a flop's input back to a macro's output,
+and five repeater inputs are over the slew limit at SS. The second round's
+first routing attempt was given the net of the fourteenth pass's DRT-1231
+ahead by a script outside the flow, which saved about 1 h 20 min (runs/fifteenth_pass.rst).

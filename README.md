@@ -11,134 +11,143 @@ lane partitions (`re_lane`, 158.76 x 110.16 um) in an L-shaped top
 (`re_top`, 530.28 x 265.14 um) with 32 SRAMs and a thermal sensor macro, in
 ASAP7 at 900 MHz.
 
-![re_top after its ECO stage, eighth pass](runs/re_top_final.png)
+![re_top after its ECO stage, fifteenth pass](runs/re_top_final_fifteenth_pass.png)
 
-**Release 1.0 is commit 97828cd, and both levels are signed off.** The lane
-was signed off in the seventh pass and the top in the eighth, and the
-release runs (`signoff run --release`) on those layouts say
-SIGNOFF PASS. In the ninth pass `make signoff THREADS=14`, run as one command
-from a clean clone of commit 6057764, rebuilt both layouts byte for byte in
-4 h 17 min, signed both off again and passed every own check
-(runs/ninth_pass.rst). `signoff/pending` is empty. runs/history.rst tells how
-the design got there, and runs/README.rst has the run table. Release 1.1
-is being built and is not signed off (see Open): in the eleventh pass its
-lane, with release 1.0's layout, passed a recording run and a release run
-under `make release` (runs/signoff_re_lane_eleventh_pass.txt).
+**The head's lane is signed off; its top is not: the top's sign-off fails
+two checks.** The head's RTL mends the spatial direct references in the
+line word of a B skip or B direct MB (commit 1f5ab28, bench runs
+direct_line and direct_edge). Its lane was laid out and signed off by
+`make signoff THREADS=14 SIGNOFF_RECORD=1` from a clean clone of cc166e4
+(thirteenth pass) and signed off again on the same layout from 918a3cb
+(fourteenth pass). The same command from a clean clone of 3bfba2c built
+the top on that lane's views through its ECO stage and ran its sign-off and
+the own checks (fifteenth pass, runs/fifteenth_pass.rst): SIGNOFF FAIL
+re_top, 27 checks passed, crossings and electrical failed (see Open).
+Between cc166e4 and 3bfba2c only documents, records, one comment of the
+lane's configuration and the diagnostic probes changed. `signoff/pending`
+is empty. Release 1.0 (commit 97828cd) is the last release signed off at
+both levels: its layouts passed recording and release runs, and in the
+ninth pass the one command rebuilt them byte for byte from an empty build
+folder (runs/ninth_pass.rst). runs/history.rst tells how the design got
+there, and runs/README.rst has the run table.
 
 ## Targets and results
 
+Figures of the head: the lane from its recording run of the thirteenth
+pass (the fourteenth pass's run on the same layout gave the same), the top
+and the own checks from the fifteenth pass.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, 28 checks (whole run) and 29 (release run); top PASS, 29 checks (whole run) and 30 (release run) | lane run, lane release, top run, top release; ninth pass: lane 29, top 30 |
-| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +26.3 ps; top +30.5 ps | lane run; top run |
-| Hold at FF and SS, routed | met | lane +9.6 ps at FF; top +4.4 ps at FF, +17.5 ps at SS | lane run; top run |
-| Top hold repair | report | 2,575 hold buffers at the tree, 213 at global route, 107 in the ECO stage, 11 launching flops on a slower threshold voltage in its last round | runs/eco_top_clean_build.txt, runs/eco_top_eighth_pass.txt; the same in runs/eco_ninth_pass.txt |
-| Clock tree | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane 52.4 ps, port skew 11.4 ps at SS; top 46.0 ps, port skew 33.4 ps at SS | lane run; top run |
-| Electrical | Liberty's and the SDC's slew and capacitance | lane pass; top pass (worst slew 304.3 ps at SS, no capacitance miss) | lane run; top run |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, 28 checks; top **FAIL**, 27 checks passed, crossings and electrical failed | lane run; top run |
+| Main clock, setup at SS, routed and extracted | 1.111 ns, 35 ps uncertainty, 5% derates | lane +22.3 ps; top +25.3 ps | lane run; top run |
+| Hold at FF and SS, routed | met | lane +9.2 ps at FF, +24.5 ps at SS; top +5.4 ps at FF, +18.7 ps at SS | lane run; top run |
+| Top hold repair | report | 2,604 hold buffers at the tree, 164 at global route, 100 in the ECO stage's second round | runs/top_build_fourteenth_pass.txt, runs/eco_fifteenth_pass.txt |
+| Clock tree | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | lane 47.8 ps, port skew 17.3 ps at SS; top 46.2 ps, port skew 28.5 ps on clk at SS | lane run; top run |
+| Electrical | Liberty's and the SDC's slew and capacitance | lane pass (worst slew 262.2 ps at SS); top **fail**: 5 pins over 320 ps at SS, worst 342.5 ps (none at TT and FF, worst 311.6 ps); no capacitance miss | lane run; top run |
 | Routing and DRC | no router violation, clean deck | lane clean (deck on 39 windows); top clean (0 router violations, 0 in sign-off's routing check, deck clean on 292 windows) | lane run; top run |
 | LVS | clean | lane clean; top clean | lane run; top run |
-| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.37%; top 1.58% (VDD), 1.66% (VSS) at u_lane2 | lane run; top run |
-| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | own checks (make sensor-ir on the top's whole run) |
-| Power, lane workload | report | lane 30.77 mW; top 165.9 mW with four lanes | lane run; top run |
+| Static IR drop | lane 1%, top 2%, 3% in all | lane 0.41% (VSS); top 1.58% (VDD), 1.67% (VSS) at u_lane2 | lane run; top run |
+| Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | own checks (make sensor-ir on the top's run) |
+| Power, lane workload | report | lane 30.89 mW; top 166.4 mW with four lanes | lane run; top run |
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | lane run; top run |
-| Bench on the RTL | every run passes | top 17 of 17 items, lane 7 of 7 | lane run; top run |
-| Gate-level bench | every run passes | lane 8 of 8 items; top 24 of 24 | lane run; top run |
+| Bench on the RTL | every run passes | top 17 of 17 items, lane 9 of 9 | lane run; top run |
+| Gate-level bench | every run passes | lane 12 of 12 items; top 24 of 24 | lane run; top run |
 | Equivalence, RTL against netlist | proved | pass at both levels | lane run; top run |
-| Crossings, structure | pass | pass at both levels with listed entries | lane run; top run |
-| Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.24% / 99.29% | top run; ninth pass for the lane |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20 (29 of 30 in the ninth pass, where the tool set one mutant aside and drew another); top 26 of 30 and 18 of 20 | lane run; top run; ninth pass; doc/verification.rst |
-| Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells (subsystem about 118,000, limit 2 x 118,000) | **missed**: 58,544, 12.6% over 52,000 (release 1.0); 59,545, 14.5% over, at the head (subsystem 260,605, doc/plan.rst) | lane run; runs/twelfth_pass.rst |
-| Lane placement utilisation | 54% | 53.7% placed (57.6% routed, reported beside it) | own checks (make check-final) |
+| Crossings, structure | pass | structure passes at both levels; crossings pass at the lane and **fail** at the top (the sensor alarm synchroniser's first stage ends scan chain 18) | lane run; top run |
+| Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.25% / 99.29% | top run; lane run |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane run; top run; doc/verification.rst |
+| Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells (subsystem about 118,000, limit 2 x 118,000) | **missed**: 59,545, 14.5% over 52,000 (subsystem 260,605, doc/plan.rst) | lane run; runs/twelfth_pass.rst |
+| Lane placement utilisation | 54% | **missed**: 54.2% placed (58.3% routed, reported beside it) | own checks (make check-final) |
 | Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | own checks (make check-final) |
-| SLVT share | at most 25% of cells | lane 19.4% (routed), top 5.8% | own checks (make check-final) |
+| SLVT share | at most 25% of cells | lane 19.5% (routed), top 5.8% | own checks (make check-final) |
 | Sensor halo | 4 um, no cells, no signal below M5 | pass | own checks (make check-final) |
 | Scan shift through every chain | every chain shifts | lane 4 of 4 chains, top 20 of 20 chains (the lanes' included), through the lock-up latches | own checks (make scan-shift) |
 | Four-state reset | no control output unknown | pass | own checks (make reset-x) |
-| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +14.5 ps at SS, with the proof of the functional mode's scan-input exception); hold inside each lane as alone (+9.7 ps at FF); hold on clk +17.5 ps at SS and +4.3 ps at FF; boundary hold +26.2 ps at SS and +4.3 ps at FF | own checks (make flat-timing, runs/flat_timing_ninth_pass.txt) |
+| Flat timing, func and shift | met | setup met in both modes at SS and FF (func +7.6 ps at SS, with the proof of the functional mode's scan-input exception); hold inside each lane as alone (+9.2 ps at FF); hold on clk +18.7 ps at SS and +5.4 ps at FF; boundary hold +24.2 ps at SS and +6.9 ps at FF | own checks (make flat-timing, runs/flat_timing_fifteenth_pass.txt) |
+| Boundary timing against the lanes' views | within 2 ps at every lane pin | **fails**: up to 6.9 ps of setup at SS (14 pins) and 15.7 ps of hold at FF (28 pins) off | own checks (make boundary-timing) |
 
 The runs behind the table:
 
 | Run | What ran | Commit | Record |
 |---|---|---|---|
-| lane run | `signoff run signoff/re_lane.toml --record` on the lane built from a clean clone (seventh pass) | flow of 593c468 | runs/signoff_re_lane_seventh_pass.txt |
-| lane release | `signoff run signoff/re_lane.toml --release` on the same lane | clone at f46b100, no lane input changed since 593c468 | runs/signoff_re_lane_release_seventh_pass.txt |
-| top run | `signoff run signoff/re_top.toml --record` on that build's routed top after its ECO stage was run again (eighth pass) | flow of 593c468, ECO stage of afb4787, pending rows of 1a93043 | runs/signoff_re_top_eighth_pass.txt |
-| top release | `signoff run signoff/re_top.toml --release` on the same top | as the top run | runs/signoff_re_top_release_eighth_pass.txt |
-| ninth pass | the sign-off steps of `make signoff THREADS=14`, run as one command from a clean clone, on layouts byte-identical to the above | 6057764 | runs/signoff_re_lane_ninth_pass.txt, runs/signoff_re_top_ninth_pass.txt, runs/eco_ninth_pass.txt |
-| own checks | `make own-checks`, the last step of that command, on the same layouts | 6057764 | runs/own_checks_ninth_pass.txt, runs/flat_timing_ninth_pass.txt (the same figures on the same layouts at 1a93043: runs/own_checks_eighth_pass.txt, runs/flat_timing_eighth_pass.txt) |
+| lane run | `signoff run signoff/re_lane.toml -j 4 --record`, the lane's step of `make signoff THREADS=14 SIGNOFF_RECORD=1` from a clean clone (thirteenth pass); the fourteenth pass's run on the same layout gave the same figures | cc166e4 (918a3cb for the second run) | runs/signoff_re_lane_thirteenth_pass.txt, runs/signoff_re_lane_fourteenth_pass.txt |
+| top run | `signoff run signoff/re_top.toml -j 14 --record`, the top's step of the same command (fifteenth pass), on the top built on that lane's views | 3bfba2c | runs/signoff_re_top_fifteenth_pass.txt, runs/eco_fifteenth_pass.txt |
+| own checks | `make own-checks`, the last step of the same command, on both layouts | 3bfba2c | runs/own_checks_fifteenth_pass.txt, runs/flat_timing_fifteenth_pass.txt |
 
-The ninth pass's runs give every figure of the table again, the lane's
-mutant draw aside. runs/signoff.csv holds the eighth pass's recorded figures.
+runs/signoff.csv holds the figures of these two recording runs.
 
 ## Open
 
-- The head mends the spatial direct references in the line word of a B
-  skip or B direct MB (commit 1f5ab28, bench runs direct_line and
-  direct_edge). **The head's lane is signed off; its top is not.** The
-  lane, built by `make signoff THREADS=14 SIGNOFF_RECORD=1` from a clean
-  clone of cc166e4, says SIGNOFF PASS in a recording run (28 checks):
-  setup +22.3 ps at SS, hold +9.2 ps at FF, worst clock pin slew
-  47.8 ps (limit 60 ps at TT), port skew 17.3 ps, bench 9 of 9, gatesim 12 of 12, mutants 93.3% and
-  95%, IR drop 0.41%, 30.89 mW (runs/thirteenth_pass.rst,
-  runs/signoff_re_lane_thirteenth_pass.txt; the lane's rows of
-  runs/signoff.csv). The same command from a clean clone of 918a3cb kept
-  that layout, signed it off again with the same figures
-  (runs/signoff_re_lane_fourteenth_pass.txt), and built the top on its
-  views through detailed routing (0 violations) and into its ECO stage
-  (runs/fourteenth_pass.rst, runs/top_build_fourteenth_pass.txt,
-  runs/eco_fourteenth_pass.txt). The top's ECO
-  stage, its sign-off, the own checks and a release run are still to run
-  on the head. Every figure of the table above is release 1.0's (commit
-  97828cd) except the lane size at the head.
+- **The top's sign-off fails two checks** (runs/fifteenth_pass.rst,
+  runs/signoff_re_top_fifteenth_pass.txt):
+  - crossings: the first stage of the sensor alarm's synchroniser,
+    u_tsens_if.u_alarm_sync.meta, is the last flop of scan chain 18 and
+    drives scan_out[18] besides the second stage. The stitcher's
+    first-stage test (scan_first_stage, flow/scripts/scan_util.tcl) does
+    not follow a flop's input back to a macro's output, here the thermal
+    sensor's alarm pin, so it did not move that flop off the chain's end
+    (runs/probe_fifteenth_pass.txt).
+  - electrical: five pins are over Liberty's 320 ps at SS (worst
+    eco_rep_46_09271/A at 342.5 ps), four of them inputs of repeaters of
+    the ECO stage's second round, whose drivers its last round had already
+    put on faster cells.
+
+  Both need a change at the routed top and a new sign-off run: the chain
+  end moved off the synchroniser, and the five nets driven harder and
+  routed again.
 - One SRAM clock pin of the lane, u_nbr.gen_line[5].u_line.u_mem/clk,
   reads 70.3 ps at TT (73.5 ps at SS) on the head's signed-off lane, over
   the 60 ps to which sign-off holds register clock pins at TT. Sign-off's
   own TT session reads the same 70.3 ps, but its clock slew item counts
   7,988 of the tree's 7,994 clock pins and leaves the six SRAM pins out;
   the SRAM's Liberty limit is met. The other five read 32.2 to 51.2 ps
-  (runs/probe_thirteenth_pass.txt, runs/signoff_re_lane_fourteenth_pass.txt). Mending it needs a new lane ECO stage
-  and a new top.
+  (runs/probe_thirteenth_pass.txt, runs/signoff_re_lane_fourteenth_pass.txt).
+  The pin hangs on the far end of a clone that the lane's ECO split from a
+  slow leaf; mending it needs a new lane ECO stage and a new top.
 - The lane's size misses the specification's 52,000 cells (doc/plan.rst,
   Size and utilisation). Sign-off's size check passes it, since its bar is
   1.5 times the locked figure.
-
-- Release 1.1 is being built and is not signed off. Its changes are on
-  main: the timing views carry the on-chip-variation derates, are timed
-  from the clock edge that the parent delivers and give each check arc as
-  a table over the data input's edge (doc/integration.rst); the top drops
-  its 15 ps hold margin at the lane inputs; `make boundary-timing` compares
-  the top's own timing at every lane pin with flat timing; the top's ECO
-  stage repairs hold and picks repeater nets on the extraction of the
-  routing that follows (three rounds); stages are kept while the content
-  of their inputs is unchanged; the lane's sign-off runs beside the top's
-  build; `make release` records, signs off with the release bars, writes
-  the hand-off with a clean manifest and checks the views under the port
-  budgets. In the eleventh pass (runs/eleventh_pass.rst) the lane was
-  rebuilt with release 1.0's layout and passed both its recording run and
-  its release run under `make release`, and the command resumed after a
-  stop in the top's detailed routing. The top is being built again on the
-  mended views; nothing of it is signed off, and every top figure above is
-  release 1.0's.
-- On the eleventh pass's routed top before its ECO stage, the views agree
-  with flat timing within 2 ps at every lane input (setup at SS, hold at
-  FF, scan feed-throughs included once the port budget's reference register
-  is taken out), but not at every pin: a few heavily loaded lane outputs,
-  stg_rd_addr above all, differ by up to 9.2 ps of setup at SS and 14.2 ps
-  of hold at FF, so `make boundary-timing` would fail
-  (runs/boundary_eleventh_pass.txt).
-- The one-command run from an empty build folder was last made in the
-  ninth pass (commit 6057764). At the head it ran on a build folder that
-  kept the lane's stages through its finish stage from the twelfth pass's
-  build of the same RTL and flow, and redid the rest.
+- The top's second ECO round was routed in one attempt because the net on
+  which the fourteenth pass's first attempt stopped (DRT-1231, net6149)
+  was named ahead in the build folder by a script outside the flow. The
+  committed flow names it itself after a failed attempt and then starts again from the same
+  database; that it then routes the same rests on the router repeating
+  exactly at 14 threads, which was not shown for that attempt
+  (runs/fifteenth_pass.rst). Both second rounds made so far met DRT-1231
+  at a flop's scan-enable pin.
+- The top's ECO stage is one stage of `make signoff`: a stop inside it
+  loses every finished round. Its first round routes the whole top again
+  from the guides (about 1 h 45 min) and cost setup: +13.5 ps before it,
+  +3.7 ps after it, with 15 slew misses back; the cause was not traced
+  (runs/eco_fourteenth_pass.txt).
+- `make boundary-timing` fails on the head: against flat timing, the lanes'
+  views are up to 6.9 ps off in setup at SS at 14 lane pins and up to
+  15.7 ps in hold at FF at 28 (limit 2 ps; runs/own_checks_fifteenth_pass.txt).
+  The eleventh pass found the same kind of gap at heavily loaded lane
+  outputs (runs/boundary_eleventh_pass.txt); its cause was not traced.
+- The lane's placement utilisation is 54.2% on its placed database, over
+  the 54% of the specification (`make check-final` takes 54.05% as its
+  bar); it has 59,795 placed cells against the ninth pass's 58,825. Since
+  that check stopped on the miss, its two final-layout checks were run
+  afterwards outside make with the Makefile's commands, and passed.
+- No release run (`signoff run --release`) and no `make release` have run
+  on the head's layouts, and the one-command run from an empty build folder
+  was last made in the ninth pass (commit 6057764). At the head the command
+  ran on a build folder that kept the lane's stages from the twelfth pass's
+  build of the same flow through its finish stage.
 - The lane's mutant 15 survived the eleventh pass's recording run and was
   killed in its release run on the same layout; the cause was not traced
   (runs/signoff_re_lane_eleventh_pass.txt).
 - The bench makes no intra 16x16 commit with chroma prediction 1 or 3 in
   lane 0 (doc/verification.rst, Mutant results).
-- The top's main mutant draw passes with no margin (26 of 30 against 26),
-  and its four survivors are argued equivalent by reading the RTL, not
-  proved. An RTL change that moves the draw onto one more equivalent mutant
-  fails the check (doc/verification.rst).
+- The top's main mutant draw passes with one mutant to spare (27 of 30
+  against 26), and its three survivors are argued equivalent by reading
+  the RTL, not proved (doc/verification.rst). An RTL change that moves the
+  draw onto more equivalent mutants can fail the check.
+- The Makefile repeats the ECO round recipes for the lane and the top, and
+  the stage preview (`make stage-status`) does not carry a change of the
+  lane's views on to the top's stages.
 
 ## Tools
 
