@@ -107,7 +107,13 @@ The two failed checks:
   the last round put the nets' drivers onto faster cells (FLW-0999), which
   left them 10.7 to 22.5 ps over. At TT and FF no pin is over (worst
   311.6 and 300.2 ps). The ECO's own table shows the same five misses
-  after its last round.
+  after its last round. Each of the five nets has one load, 116 to 136 um
+  south of its driver, a BUFx2 (BUFx3 for wire9180) at y = 146 to 162 um;
+  the loads stand at y = 30 to 31 um, in the south strip
+  (runs/probe_fifteenth_pass.txt, scripts/probe_slew_nets.tcl). Both ends
+  lie at x = 314 to 321 um, so the wire runs down the sensor column,
+  where no cell may stand (doc/floorplan.rst), and no repeater can be put
+  between them: the mend is a stronger driver at the column's north end.
 
 Own checks
 ----------

@@ -91,11 +91,13 @@ runs/signoff.csv holds the figures of these two recording runs.
   - electrical: five pins are over Liberty's 320 ps at SS (worst
     eco_rep_46_09271/A at 342.5 ps), four of them inputs of repeaters of
     the ECO stage's second round, whose drivers its last round had already
-    put on faster cells.
+    put on faster cells. Each net runs 116 to 136 um down the sensor
+    column, where no cell may stand, from a BUFx2 or BUFx3 to its one load
+    in the south strip (runs/probe_fifteenth_pass.txt).
 
   Both need a change at the routed top and a new sign-off run: the chain
-  end moved off the synchroniser, and the five nets driven harder and
-  routed again.
+  end moved off the synchroniser, and the five nets driven by stronger
+  cells and routed again.
 - One SRAM clock pin of the lane, u_nbr.gen_line[5].u_line.u_mem/clk,
   reads 70.3 ps at TT (73.5 ps at SS) on the head's signed-off lane, over
   the 60 ps to which sign-off holds register clock pins at TT. Sign-off's
