@@ -89,7 +89,7 @@ The two failed checks:
 
 - **crossings, synchroniser/busy_q.** The first stage of the sensor
   alarm's synchroniser, u_tsens_if.u_alarm_sync.meta, is the last flop of
-  scan chain 18: its QN drives scan_out[18] through two buffers besides the
+  scan chain 18: its QN drives scan_out[18] through three buffers besides the
   second stage (runs/probe_fifteenth_pass.txt, scripts/probe_scan_end.tcl).
   The stitcher moves a synchroniser's first stage away from a chain's end
   (flow/scripts/scan_stitch.tcl), but its test (scan_first_stage in
@@ -134,13 +134,13 @@ Own checks
   utilisation, 54.2% against the specification's 54% (the check's bar is
   54.05%); the other items pass (SLVT 20.1%, chains, pins, SRAM columns).
   No own check had run on the mended lane before; the ninth pass's lane
-  read 53.7%. Since make check-final stops at
-  this miss, its two final-layout checks did not run in the command; they
-  were run afterwards outside make with the same commands on the same
-  databases and passed: lane SLVT 19.5%, every net routed, 58.3% routed
-  utilisation; top SLVT 5.8%, every net routed, sensor column 42.024 um,
-  plain channels 11.976 and 11.070 um, no cell within 4 um of the sensor
-  and no signal wire below M5 over it;
+  read 53.7%. Since make check-final stops at this miss, its two
+  final-layout checks did not run in the command; they were run afterwards
+  outside make with the same commands on the same databases and passed:
+  lane SLVT 19.5%, every net routed, 58.3% routed utilisation; top SLVT
+  5.8%, every net routed, sensor column 42.024 um, plain channels 11.976
+  and 11.070 um, no cell within 4 um of the sensor and no signal wire
+  below M5 over it;
 - clock report: written; sensor pins: 0.038% (VDD) and 0.052% (VSS)
   drop, limit 1%.
 
@@ -156,5 +156,5 @@ Weaknesses
 - The stitcher's first-stage test still misses a macro's output of
   another clock; at the lane, whose macros are SRAMs on the lane's own
   clock, this does not arise.
-- The second round's first attempt was named ahead by a script outside the flow (above); a
-  rebuild from the committed files routes that round twice.
+- The second round's first attempt was named ahead by a script outside the
+  flow (above); a rebuild from the committed files routes that round twice.
