@@ -72,18 +72,19 @@ command keeps it.
 Top sign-off
 ------------
 
-``signoff run signoff/re_top.toml -j 14 --record``, 2,195 s
-(runs/signoff_re_top_fifteenth_pass.txt)::
+``signoff run signoff/re_top.toml -j 14 --record``, its last check (drc)
+ended at 2,195 s (runs/signoff_re_top_fifteenth_pass.txt)::
 
    SIGNOFF FAIL re_top (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures: setup +25.3 ps at SS (+178.1 ps at TT), hold +5.4 ps at FF
 and +18.7 ps at SS, worst clock pin slew 46.2 ps at TT, port skew 28.5 ps
-on clk at SS, bench 17 of 17, gatesim 24 of 24, equivalence and LVS
-clean, 0 router violations, DRC deck clean on 292 of 1,458 windows, lines
-99.40% and branches 99.42%, mutants 27 of 30 and 18 of 20, IR drop 1.58%
-(VDD) and 1.67% (VSS) at u_lane2, 166.4 mW. It wrote the top's rows of
-runs/signoff.csv.
+on clk at SS, bench 17 of 17, gatesim 24 of 24, equivalence passed (4 of
+24,139 compare points on 20,000 random cycles, not proved, as in the top
+runs since the fifth pass), LVS clean, 0 router violations, DRC deck clean
+on 292 of 1,458 windows, lines 99.40% and branches 99.42%, mutants 27 of
+30 and 18 of 20, IR drop 1.58% (VDD) and 1.67% (VSS) at u_lane2, 166.4 mW.
+It wrote the top's rows of runs/signoff.csv.
 
 The two failed checks:
 

@@ -53,7 +53,7 @@ and the own checks from the fifteenth pass.
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | lane run; top run |
 | Bench on the RTL | every run passes | top 17 of 17 items, lane 9 of 9 | lane run; top run |
 | Gate-level bench | every run passes | lane 12 of 12 items; top 24 of 24 | lane run; top run |
-| Equivalence, RTL against netlist | proved | pass at both levels | lane run; top run |
+| Equivalence, RTL against netlist | proved | pass at both levels; at the top 4 of 24,139 compare points rest on 20,000 random cycles, not on a proof, as sign-off notes | lane run; top run |
 | Crossings, structure | pass | structure passes at both levels; crossings pass at the lane and **fail** at the top (the sensor alarm synchroniser's first stage ends scan chain 18) | lane run; top run |
 | Coverage | 90% of lines and branches | top 99.40% / 99.42%, lane 99.25% / 99.29% | top run; lane run |
 | Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane run; top run; doc/verification.rst |
