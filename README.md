@@ -136,8 +136,10 @@ runs/signoff.csv holds the figures of these two recording runs.
 - No release run (`signoff run --release`) and no `make release` have run
   on the head's layouts, and the one-command run from an empty build folder
   was last made in the ninth pass (commit 6057764). At the head the command
-  ran on a build folder that kept the lane's stages from the twelfth pass's
-  build of the same flow through its finish stage.
+  ran on one build folder over three passes: the thirteenth kept the lane's
+  stages through its finish stage from the twelfth pass's build of the same
+  flow, and the fifteenth kept the lane through its sign-off and the top
+  through its finish stage from the thirteenth and fourteenth.
 - The lane's mutant 15 survived the eleventh pass's recording run and was
   killed in its release run on the same layout; the cause was not traced
   (runs/signoff_re_lane_eleventh_pass.txt).
