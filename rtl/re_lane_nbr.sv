@@ -593,13 +593,20 @@ module re_lane_nbr
     end
   end
 
+  // The spatial direct references are captured with the direct vectors that they select, so that
+  // the commit (the left registers in the commit_go cycle, the line word in the next) stores the
+  // references that the MB was priced against, whatever the left and D registers hold by then
+  logic [2:0] ref_cap [2];
+
   always_ff @(posedge clk) begin
     if (cap_en && !cap_lst) begin
       pmv_skip <= skip_zero ? 26'd0 : cap_pmv[0];
       pmv_direct[0] <= cap_pmv[ref_direct[0][1:0]];
+      ref_cap[0] <= ref_direct[0];
     end
     if (cap_en && cap_lst) begin
       pmv_direct[1] <= cap_pmv[ref_direct[1][1:0]];
+      ref_cap[1] <= ref_direct[1];
     end
   end
 
@@ -652,16 +659,8 @@ module re_lane_nbr
   block_t     skip_blk;
   logic [3:0] col_zero_at;
 
-  // The line word is assembled in the cycle after commit_go, when the left registers and the D
-  // register already hold the next MB's neighbours: the direct references are taken from the
-  // commit_go cycle, the state that the MB was priced against
-  logic [2:0] ref_commit [2];
-  logic [2:0] ref_direct_q [2];
-
   assign bottom = sram_we;
-  assign ref_commit[0] = bottom ? ref_direct_q[0] : ref_direct[0];
-  assign ref_commit[1] = bottom ? ref_direct_q[1] : ref_direct[1];
-  assign zero_both = ref_commit[0][2] && ref_commit[1][2];
+  assign zero_both = ref_cap[0][2] && ref_cap[1][2];
 
   always_comb begin
     skip_blk = '0;
@@ -714,7 +713,7 @@ module re_lane_nbr
           out_blk[p] = from_pick(blk_lst[blk_at[p]], blk_ref[blk_at[p]], pos_at[p]);
         end
         3'd4: out_blk[p] = skip_blk;
-        3'd5, 3'd6: out_blk[p] = direct_block(zero_both, ref_commit[0], ref_commit[1], pmv_direct[0],
+        3'd5, 3'd6: out_blk[p] = direct_block(zero_both, ref_cap[0], ref_cap[1], pmv_direct[0],
                                               pmv_direct[1], col_zero_at[p]);
         default: begin
         end
@@ -740,8 +739,6 @@ module re_lane_nbr
     left_direct <= (commit_outcome == 3'd5) || (commit_outcome == 3'd6);
     d_blk <= above_blk[3];
     d_slice <= above_slice;
-    ref_direct_q[0] <= ref_direct[0];
-    ref_direct_q[1] <= ref_direct[1];
   end
 
   // Line word of the commit, sampled by the SRAMs in the cycle after commit_go

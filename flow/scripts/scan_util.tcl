@@ -14,9 +14,11 @@ proc scan_pin_center {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each clock port's flops, traced through buffers, inverters and clock gates
+# Each clock port's flops, traced through buffers, inverters and clock gates. The clocks that reach
+# an input pin of each macro or hardened block are kept in ::scan_block_clocks for scan_first_stage.
 proc scan_clock_domains {block clocks} {
   set domain {}
+  set ::scan_block_clocks [dict create]
   foreach clock $clocks {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -40,7 +42,9 @@ proc scan_clock_domains {block clocks} {
           if {[[$iterm getMTerm] getName] eq "CLK"} {
             dict set domain [$inst getName] $clock
           }
-        } elseif {![$inst isBlock]} {
+        } elseif {[$inst isBlock]} {
+          dict lappend ::scan_block_clocks [$inst getName] $clock
+        } else {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend queue [$out getNet]
@@ -54,8 +58,14 @@ proc scan_clock_domains {block clocks} {
 }
 
 # A flop that samples another clock's data, or an asynchronous input port (SCAN_ASYNC_PORTS),
-# through logic alone is a synchroniser's first stage, and no chain may end on it.
+# through logic alone is a synchroniser's first stage, and no chain may end on it. Another clock's
+# data is a flop of another clock, or an output pin of a macro or hardened block that the flop's own
+# clock alone does not reach (the thermal sensor's alarm on sens_clk, or a block that no scan clock
+# reaches); scan_clock_domains must have run first.
 proc scan_first_stage {block name domain async_ports} {
+  if {![info exists ::scan_block_clocks]} {
+    utl::error FLW 937 "scan_first_stage: the macros' clocks are unknown; run scan_clock_domains first."
+  }
   set own [dict get $domain $name]
   set queue [list [[[$block findInst $name] findITerm D] getNet]]
   set seen {}
@@ -80,7 +90,15 @@ proc scan_first_stage {block name domain async_ports} {
         if {[dict exists $domain [$inst getName]] && [dict get $domain [$inst getName]] ne $own} {
           return 1
         }
-      } elseif {![$inst isBlock]} {
+      } elseif {[$inst isBlock]} {
+        set clocks {}
+        if {[dict exists $::scan_block_clocks [$inst getName]]} {
+          set clocks [lsort -unique [dict get $::scan_block_clocks [$inst getName]]]
+        }
+        if {$clocks ne [list $own]} {
+          return 1
+        }
+      } else {
         foreach input [$inst getITerms] {
           if {[$input isInputSignal]} {
             lappend queue [$input getNet]
