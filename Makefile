@@ -33,7 +33,8 @@ STAGE_REBASE := $(if $(filter 0,$(MAKELEVEL)),--rebase)
 STAGES_THROUGH = +$(STAGE_KEYS) --make '$(MAKE)' through $(STAGE_REBASE)
 
 .PHONY: synth place lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views lane-views-write \
-        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage lane-eco-stage-run top-eco-stage top-eco-stage-run \
+        lane-redo lane-do top-do lane-eco top-eco lane-eco-stage lane-eco-first-run lane-eco-second-run \
+        top-eco-stage top-eco-first-run top-eco-second-run \
         top-eco-final lane-eco-final lane-sdc top-synth top-floorplan top-place top-cts top-route top-gds top-redo top-sdc \
         stage-status check ci lane-ci pictures pictures-final clean
 
@@ -146,11 +147,43 @@ LANE_REPORTS = $(LANE_WORK)/reports/asap7/re_lane/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/re_top/base
 
 # Each level through its ECO stage, every stage kept while its key holds; the -run targets do the work.
+# The ECO stage is two stages of the build: the first round (lane-eco-first, top-eco-first), and the
+# second round with the last one (lane-eco-second, top-eco-second), so that a stop in the second
+# round keeps the first.
 lane-eco-stage:
-	$(STAGES_THROUGH) re_lane lane-eco-stage
+	$(STAGES_THROUGH) re_lane lane-eco-second
 
 top-eco-stage: $(LANE_VIEWS)/re_lane.lef
-	$(STAGES_THROUGH) re_top top-eco-stage
+	$(STAGES_THROUGH) re_top top-eco-second
+
+# The first round's result, kept in results/eco_first with the table so far; the second round starts
+# from it, so that running that stage again gives one second round, not one on top of the other.
+ECO_ROUND_FILES = 5_route.odb 5_route.sdc 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
+define eco_keep_round
+	rm -rf $(1)/eco_first && mkdir $(1)/eco_first && \
+	for file in $(ECO_ROUND_FILES); do cp $(1)/$$file $(1)/eco_first/$$file || exit 1; done && \
+	cp $(2)/eco.rpt $(1)/eco_first/eco.rpt
+endef
+define eco_resume_round
+	if [ ! -f $(1)/eco_first/eco.rpt ]; then echo "ECO: the first round's result is missing ($(1)/eco_first)." >&2; exit 1; fi; \
+	for file in $(ECO_ROUND_FILES); do cp -p $(1)/eco_first/$$file $(1)/$$file || exit 1; done && \
+	cp $(1)/eco_first/eco.rpt $(2)/eco.rpt
+endef
+
+# One ECO round ($(1) the level's ORFS command, $(2) its results, $(3) the round's name, $(4) the
+# name of its route logs, $(5) eco.tcl's settings): repair, route what changed, and when anything
+# was routed, the finish stage, the GDS and the table's extracted row after it.
+define eco_round
+	rm -f $(2)/5_route_eco_in.odb $(2)/eco_access.nets
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco$(if $(filter-out first,$(3)),_$(3)) \
+	  ECO_TABLE_PREFIX="$(3): " $(5)
+	$(call eco_route,$(1),$(2),$(4))
+	if [ $(2)/5_route.odb -nt $(2)/6_final.odb ]; then \
+	  $(1) do-finish && $(1) do-gds && \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after$(if $(filter-out first,$(3)),_$(3)) \
+	    ECO_REPORT_ONLY=1 ECO_TABLE_PREFIX="$(3): "; \
+	fi
+endef
 
 # The lane's ECO stage runs three rounds, as the top's does. The first splits slow clock nets and
 # repairs slew, setup and hold (ECO_STEPS of config.mk), and routes the nets it changed and those
@@ -160,38 +193,22 @@ top-eco-stage: $(LANE_VIEWS)/re_lane.lef
 # data pin at -14.9 ps of hold at FF behind a split leaf. The last round, make lane-eco-final, swaps
 # threshold voltages. The table's rows begin with "first:", "second:" and "final:".
 LANE_ECO_SECOND_STEPS ?= hold
-lane-eco-stage-run:
-	rm -f $(LANE_REPORTS)/eco.rpt $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
+lane-eco-first-run:
+	rm -f $(LANE_REPORTS)/eco.rpt
 	$(call eco_base,$(LANE),$(LANE_RESULTS))
-	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_TABLE_PREFIX="first: "
-	$(call eco_route,$(LANE),$(LANE_RESULTS))
-	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
-	  $(LANE) do-finish && $(LANE) do-gds && \
-	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="first: "; \
-	fi
-	rm -f $(LANE_RESULTS)/5_route_eco_in.odb $(LANE_RESULTS)/eco_access.nets
-	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_second \
-	  ECO_STEPS="$(LANE_ECO_SECOND_STEPS)" ECO_TABLE_PREFIX="second: "
-	$(call eco_route,$(LANE),$(LANE_RESULTS),eco_route_second)
-	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
-	  $(LANE) do-finish && $(LANE) do-gds && \
-	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_second ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="second: "; \
-	fi
+	$(call eco_round,$(LANE),$(LANE_RESULTS),first,eco_route)
+	$(call eco_keep_round,$(LANE_RESULTS),$(LANE_REPORTS))
+
+lane-eco-second-run:
+	$(call eco_resume_round,$(LANE_RESULTS),$(LANE_REPORTS))
+	$(call eco_round,$(LANE),$(LANE_RESULTS),second,eco_route_second,ECO_STEPS="$(LANE_ECO_SECOND_STEPS)")
 	$(MAKE) lane-eco-final
 
 # The lane's last ECO round, on the extraction of the second round's route: threshold-voltage swaps
 # alone (LANE_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
 LANE_ECO_FINAL_STEPS ?= clockvt holdvt setupvt
 lane-eco-final:
-	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
-	  ECO_STEPS="$(LANE_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "
-	if [ $(LANE_RESULTS)/5_route.odb -nt $(LANE_RESULTS)/6_final.odb ]; then \
-	  $(LANE) do-finish && $(LANE) do-gds && \
-	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_final ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="final: "; \
-	fi
+	$(call eco_round,$(LANE),$(LANE_RESULTS),final,eco_route_final,ECO_STEPS="$(LANE_ECO_FINAL_STEPS)")
 	cat $(LANE_REPORTS)/eco.rpt
 
 # The top's ECO stage runs three rounds. The first splits slow clock nets and repairs slew and setup
@@ -200,38 +217,22 @@ lane-eco-final:
 # touched. The last one, make top-eco-final, swaps threshold voltages where the second round's
 # route left a miss. The table's rows begin with "first:", "second:" and "final:".
 TOP_ECO_SECOND_STEPS ?= repeaters design hold
-top-eco-stage-run:
-	rm -f $(TOP_REPORTS)/eco.rpt $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
+top-eco-first-run:
+	rm -f $(TOP_REPORTS)/eco.rpt
 	$(call eco_base,$(TOP),$(TOP_RESULTS))
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_TABLE_PREFIX="first: "
-	$(call eco_route,$(TOP),$(TOP_RESULTS))
-	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
-	  $(TOP) do-finish && $(TOP) do-gds && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="first: "; \
-	fi
-	rm -f $(TOP_RESULTS)/5_route_eco_in.odb $(TOP_RESULTS)/eco_access.nets
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_second \
-	  ECO_STEPS="$(TOP_ECO_SECOND_STEPS)" ECO_REROUTE= ECO_TABLE_PREFIX="second: "
-	$(call eco_route,$(TOP),$(TOP_RESULTS),eco_route_second)
-	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
-	  $(TOP) do-finish && $(TOP) do-gds && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_second ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="second: "; \
-	fi
+	$(call eco_round,$(TOP),$(TOP_RESULTS),first,eco_route)
+	$(call eco_keep_round,$(TOP_RESULTS),$(TOP_REPORTS))
+
+top-eco-second-run:
+	$(call eco_resume_round,$(TOP_RESULTS),$(TOP_REPORTS))
+	$(call eco_round,$(TOP),$(TOP_RESULTS),second,eco_route_second,ECO_STEPS="$(TOP_ECO_SECOND_STEPS)" ECO_REROUTE=)
 	$(MAKE) top-eco-final
 
 # The top's last ECO round, on the extraction of the second round's route: threshold-voltage swaps
 # alone (TOP_ECO_FINAL_STEPS), so no cell moves and no wire changes; then the finish stage again.
 TOP_ECO_FINAL_STEPS ?= slewvt clockvt holdvt setupvt
 top-eco-final: $(LANE_VIEWS)/re_lane.lef
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final \
-	  ECO_STEPS="$(TOP_ECO_FINAL_STEPS)" ECO_TABLE_PREFIX="final: "
-	if [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.odb ]; then \
-	  $(TOP) do-finish && $(TOP) do-gds && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_after_final ECO_REPORT_ONLY=1 \
-	    ECO_TABLE_PREFIX="final: "; \
-	fi
+	$(call eco_round,$(TOP),$(TOP_RESULTS),final,eco_route_final,ECO_STEPS="$(TOP_ECO_FINAL_STEPS)")
 	cat $(TOP_REPORTS)/eco.rpt
 
 # Lane views for the top, one session a corner, from the routed lane with its extracted parasitics

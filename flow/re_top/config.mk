@@ -93,6 +93,10 @@ export ECO_LANE_PIN_SLEW_PS = 60
 export ECO_REPEATER_SLEW_PS = 240
 export ECO_REPEATER_UM = 60
 export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+# A stretch of a chain longer than ECO_REPEATER_UM crosses ground where no cell may stand (the sensor
+# column, a lane, a macro): a BUFx12f drives it. In the fifteenth pass five such nets ran 116 to
+# 136 um down the sensor column from a BUFx2 or BUFx3 and read 330.7 to 342.5 ps at SS.
+export ECO_REPEATER_CROSS_CELL = BUFx12f_ASAP7_75t_L
 # The last round (make top-eco-final, step slewvt): a signal net over 300 ps at a load at SS, 20 ps
 # inside the slew limit, gets its driver and its driver's slowest input driver on the fastest
 # threshold voltage of their footprint. The first round's reroute left one pin at 320.5 ps and 15

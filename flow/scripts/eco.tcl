@@ -620,7 +620,7 @@ proc legal_point {x y boxes rows} {
 }
 set ::eco_repeaters 0
 if {"repeaters" in $steps} {
-  foreach name {ECO_REPEATER_SLEW_PS ECO_REPEATER_UM ECO_REPEATER_CELL} {
+  foreach name {ECO_REPEATER_SLEW_PS ECO_REPEATER_UM ECO_REPEATER_CELL ECO_REPEATER_CROSS_CELL} {
     if {![info exists ::env($name)]} {
       utl::error FLW 992 "ECO: the repeaters step needs $name."
     }
@@ -628,6 +628,8 @@ if {"repeaters" in $steps} {
   set limit $::env(ECO_REPEATER_SLEW_PS)
   set spacing $::env(ECO_REPEATER_UM)
   set cell $::env(ECO_REPEATER_CELL)
+  set cross_cell $::env(ECO_REPEATER_CROSS_CELL)
+  set cross_stretches 0
   set lane_master [expr {[info exists ::env(ECO_LANE_MASTER)] ? $::env(ECO_LANE_MASTER) : "re_lane"}]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
@@ -706,6 +708,7 @@ if {"repeaters" in $steps} {
     # within ECO_REPEATER_UM. The way whose longest stretch between chain points is shortest is
     # taken.
     set best {}
+    set best_ats {}
     set best_gap 1e9
     foreach way [list [list [list $dx $dy] [list $cx $cy]] \
                       [list [list $dx $dy] [list $cx $dy] [list $cx $cy]] \
@@ -726,6 +729,7 @@ if {"repeaters" in $steps} {
         set along [expr {$along + $leg}]
       }
       set placed [expr {$first eq "" ? {} : [list $first]}]
+      set ats [expr {$first eq "" ? {} : [list 0.0]}]
       set last 0.0
       set gap 0.0
       while {$distance - $last > $spacing} {
@@ -748,6 +752,7 @@ if {"repeaters" in $steps} {
         set gap [expr {max($gap, [lindex $next 0] - $last)}]
         set last [lindex $next 0]
         lappend placed [lrange $next 1 2]
+        lappend ats $last
       }
       # at least one repeater when the net is short but slow
       if {[llength $placed] == 0 && [llength $free] > 0} {
@@ -755,14 +760,45 @@ if {"repeaters" in $steps} {
         set last [lindex $middle 0]
         set gap $last
         lappend placed [lrange $middle 1 2]
+        lappend ats $last
       }
       set gap [expr {max($gap, $distance - $last)}]
       if {$gap < $best_gap} {
         set best_gap $gap
         set best $placed
+        set best_ats $ats
       }
     }
     set placed $best
+    # A stretch longer than ECO_REPEATER_UM crosses ground where no cell may stand (a macro with its
+    # margin, the sensor column, a lane): the repeater in front of it is ECO_REPEATER_CROSS_CELL, and
+    # where the net's own driver would drive it, a repeater of that cell goes first, at the driver
+    # (legalised beside it). The fifteenth pass's top left five nets 116 to 136 um down the sensor
+    # column on their BUFx2 and BUFx3 drivers, 330.7 to 342.5 ps at SS against 320 ps.
+    set cells [lrepeat [llength $placed] $cell]
+    set from 0.0
+    set lead 0
+    foreach to [concat $best_ats [list $distance]] index [lsearch -all [concat $best_ats [list $distance]] *] {
+      if {$to - $from > $spacing} {
+        incr cross_stretches
+        if {$index == 0} {
+          set lead 1
+        } else {
+          lset cells [expr {$index - 1}] $cross_cell
+        }
+      }
+      set from $to
+    }
+    if {$lead} {
+      set point [legal_point $dx $dy $boxes $rows]
+      if {$point eq ""} {
+        utl::warn FLW 1060 [format "ECO: %s crosses %.0f um from its driver, and no spot beside the driver takes a repeater." \
+          [$net getName] [expr {[llength $best_ats] ? [lindex $best_ats 0] : $distance}]]
+      } else {
+        set placed [concat [list $point] $placed]
+        set cells [concat [list $cross_cell] $cells]
+      }
+    }
     # insert_buffer -net puts the new buffer at the driver's end: the driver drives the new net, and
     # the loads stay on the named net. So the chain is inserted from the driver's end, each new
     # repeater between the last one and the loads.
@@ -771,15 +807,15 @@ if {"repeaters" in $steps} {
     set loads_before [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
     for {set i 0} {$i < [llength $placed]} {incr i} {
       set name "eco_rep_${chained}_$i"
-      insert_buffer -buffer_cell $cell -net $net_name -location [lindex $placed $i] \
+      insert_buffer -buffer_cell [lindex $cells $i] -net $net_name -location [lindex $placed $i] \
         -buffer_name $name -net_name "${name}_net"
       incr ::eco_repeaters
     }
     # The chain as built: from the driver, one repeater a net, each at its point, then the loads
     set at [$driver getNet]
-    foreach point $placed {
+    foreach point $placed point_cell $cells {
       set next [lmap iterm [$at getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $next] != 1 || [[[lindex $next 0] getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
+      if {[llength $next] != 1 || [[[lindex $next 0] getInst] getMaster] ne [[ord::get_db] findMaster $point_cell]} {
         utl::error FLW 998 "ECO: the chain on $net_name does not run from its driver through its repeaters."
       }
       set repeater [[lindex $next 0] getInst]
@@ -798,6 +834,7 @@ if {"repeaters" in $steps} {
       $net_name $worst $distance [llength $placed] $best_gap]
   }
   utl::info FLW 997 "ECO: $::eco_repeaters repeaters on $chained nets; $spread nets with spread loads left to repair_design."
+  utl::info FLW 1061 "ECO: $cross_stretches stretches over $spacing um driven by $cross_cell."
 }
 
 # Lane pins. The lane's timing views are scalar arcs at an ideal input transition, and its own
