@@ -243,12 +243,14 @@ sensor-ir:
 
 # The repeaters step's chain check (FLW-0998) on the routed lane, in a copy of its final database:
 # a dry run with a low threshold and a short spacing, so that chains of several repeaters are
-# built, must pass; the same with the chain inserted from the load end (the order that ran chains
-# backwards) must stop with FLW-0998.
+# built and some stretches cross the SRAM columns (FLW-1061 counts them), must pass; the same with
+# the chain inserted from the load end (the order that ran chains backwards) must stop with
+# FLW-0998.
 ECO_SELFTEST := $(BUILD)/eco_selftest
 ECO_SELFTEST_RUN = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/re_lane/config.mk WORK_HOME=$(ECO_SELFTEST)/$(1) \
   run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=eco_selftest ECO_DRY=1 ECO_STEPS=repeaters \
-  ECO_REPEATER_SLEW_PS=100 ECO_REPEATER_UM=20 ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L
+  ECO_REPEATER_SLEW_PS=100 ECO_REPEATER_UM=20 ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L \
+  ECO_REPEATER_CROSS_CELL=BUFx12f_ASAP7_75t_L
 eco-selftest:
 	rm -rf $(ECO_SELFTEST)
 	for case in good bad; do \
@@ -262,6 +264,7 @@ eco-selftest:
 	! cmp -s $(ROOT)/flow/scripts/eco.tcl $(ECO_SELFTEST)/eco_load_end.tcl
 	$(call ECO_SELFTEST_RUN,good,$(ROOT)/flow/scripts/eco.tcl)
 	grep -h "FLW-0997" $(ECO_SELFTEST)/good/logs/asap7/re_lane/base/eco_selftest.log
+	grep -h -E "FLW-1061\] ECO: [1-9][0-9]* stretches" $(ECO_SELFTEST)/good/logs/asap7/re_lane/base/eco_selftest.log
 	! grep -h "FLW-0998" $(ECO_SELFTEST)/good/logs/asap7/re_lane/base/eco_selftest.log
 	! $(call ECO_SELFTEST_RUN,bad,$(ECO_SELFTEST)/eco_load_end.tcl)
 	grep -h "FLW-0998" $(ECO_SELFTEST)/bad/logs/asap7/re_lane/base/eco_selftest.log

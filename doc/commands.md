@@ -12,9 +12,9 @@ to fail on.
 | `make lane-place`, `make top-place` | the flow of each level through detailed placement | |
 | `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views, one tool run a corner, with the derates folded in, the clock at the top's edge and every check arc a table over the data input's edge, each replaced only when its content changed | unset or missing clock edge, a failed edge probe, one input edge or edges out of order (runs/view_edge_eleventh_pass.txt) |
 | `make lane-do STAGES=...`, `make top-do STAGES=...` | rerun stages from their saved inputs (LANE_WORK, TOP_WORK: another build folder) | |
-| `make check` | floorplan and scan targets on the placed databases | |
-| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level, always from the routed level that the flow made (kept as 5_route_eco_base.odb): repair with the final extraction, route again in router runs of their own, finish again. The top runs three rounds: slow clock nets split and slew and setup repaired, with every net routed again from the guides; repeater chains, slew and hold on that routing's extraction, routed incrementally; threshold-voltage swaps alone (`make top-eco-final`: faster drivers of slow nets and clock nets, slower flops launching any endpoint under 2 ps of hold). The lane runs three rounds too: slow clock nets split and slew, setup and hold repaired, with the changed nets and those beside moved cells routed again; hold on that routing's extraction, routed incrementally; threshold-voltage swaps alone (`make lane-eco-final`: faster drivers of clock nets, slower flops launching any endpoint under 2 ps of hold, faster cells on paths under 5 ps of setup). Table in reports/.../eco.rpt | |
-| `make eco-selftest` | dry runs of the repeaters step on a copy of the routed lane; the chains must run from the driver to the loads (FLW-0998) | chains inserted from the load end (runs/eco_top_seventh_pass.txt) |
+| `make check` | floorplan and scan targets on the placed databases | tests/cases/own_scan_end_bad_top.tcl: a chain that ends on the first stage of the sensor alarm's synchroniser |
+| `make lane-eco-stage`, `make top-eco-stage` | the ECO stage on a finished level, always from the routed level that the flow made (kept as 5_route_eco_base.odb): repair with the final extraction, route again in router runs of their own, finish again. It is two stages of the build, the first round and then the rest, which starts again from the first round's result (results/eco_first). The top runs three rounds: slow clock nets split and slew and setup repaired, with every net routed again from the guides; repeater chains (a BUFx12f in front of any stretch over 60 um, where no cell may stand), slew and hold on that routing's extraction, routed incrementally; threshold-voltage swaps alone (`make top-eco-final`: faster drivers of slow nets and clock nets, slower flops launching any endpoint under 2 ps of hold). The lane runs three rounds too: slow clock nets split and slew, setup and hold repaired, with the changed nets and those beside moved cells routed again; hold on that routing's extraction, routed incrementally; threshold-voltage swaps alone (`make lane-eco-final`: faster drivers of clock nets, slower flops launching any endpoint under 2 ps of hold, faster cells on paths under 5 ps of setup). Table in reports/.../eco.rpt | |
+| `make eco-selftest` | dry runs of the repeaters step on a copy of the routed lane; the chains must run from the driver to the loads (FLW-0998), and some stretches must cross the SRAM columns on the crossing cell (FLW-1061) | chains inserted from the load end (runs/eco_top_seventh_pass.txt) |
 | `make top-abstract` | the top's routed database takes the lane's shipped abstract when only its obstructions differ, and stops on a change of size or pins | `make top-abstract-selftest` moves one pin |
 | `make signoff` | both levels from the committed files to GDS with the ECO stages, the sign-off command on each (the lane's beside the top's build), then `make own-checks`; every stage is kept while the content of its inputs is unchanged, so the same command resumes where it stopped. `SIGNOFF_RECORD=1` makes each level's run a recording run (`--record`, runs/signoff.csv) | `make stage-keys-selftest` (eight broken copies of flow/stages.py, tests/cases/stage_keys) |
 | `make stage-status` | which stages the next `make signoff` keeps and which it redoes, and why | |
