@@ -21,12 +21,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-# -nordff keeps Yosys from merging registers into the read ports of the arrays that it takes for
-# memories: memory_map then builds those registers again under names of its own, and sign-off's
-# RTL comparison finds no partner for them (357 registers, u_ctx.price_state and
-# u_ctx.gen_bank.regs among them, in the sixteenth pass). The netlist then has 57,833 cells
-# instead of 58,179.
-export SYNTH_ARGS = -noabc -nordff
+# Registers keep their RTL names, which sign-off's RTL comparison matches: -nordff keeps Yosys from
+# merging registers into the read ports of arrays that it takes for memories, -nofsm from recoding
+# small state registers (u_pred.n_dir and n_sel_a came out one-hot), and synth_canonical.tcl maps
+# the arrays to registers word by word before Yosys widens them (runs/rtl_check_sixteenth_pass.txt).
+export SYNTH_ARGS = -noabc -nordff -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonical.tcl
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 # The context run tables (up to 1024 x 7) are ROMs, mapped to logic.

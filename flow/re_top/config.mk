@@ -20,9 +20,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-# -nordff, as in the lane: without it two hclk registers lose their names to Yosys's memory
-# mapping (22,570 cells with it, 22,438 without)
-export SYNTH_ARGS = -noabc -nordff
+# Registers keep their RTL names, as in the lane
+export SYNTH_ARGS = -noabc -nordff -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonical.tcl
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
