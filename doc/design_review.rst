@@ -308,9 +308,9 @@ none changes the architecture.
        cells (the plan's Size and utilisation); 54% is the placement
        utilisation from which the outline is derived, held by make check,
        with the routed figure beside it.
-     - size: 59,545 synthesised cells, 14.5% over 52,000
-       (runs/twelfth_pass.rst); make check-final on the signed-off lane:
-       53.7% placed, 57.6% routed (runs/own_checks_lane_fourth_pass.txt)
+     - size: 58,198 synthesised cells, 11.9% over 52,000
+       (runs/rtl_check_sixteenth_pass.txt); the floorplan check on the
+       sixteenth pass's first placed lane: 53.4% (runs/lane_build_sixteenth_pass.txt)
    * - H1
      - Release 1.0's timing views carry no on-chip-variation derate: at the
        lane's inputs the derates take 10.4 to 13.2 ps of hold at FF and

@@ -89,11 +89,10 @@ Size and utilisation
 The requirements size each lane at about 26,000 cells, the top at about
 14,000 and the subsystem at about 118,000. The specification's limits carry
 these as 52,000 ASAP7 cells per lane and 28,000 for the top, at about two
-ASAP7 cells a generic cell. The lane misses its size. Synthesis gives 59,545
-cells at three engines (runs/twelfth_pass.rst), 14.5% over 52,000 and 2.29
-times the required 26,000. With the top's own 22,425 cells (its RTL is
-unchanged since runs/signoff_re_top_ninth_pass.txt) the subsystem comes to
-260,605 cells against 2 x 118,000 = 236,000. The estimate missed the storage that
+ASAP7 cells a generic cell. The lane misses its size. Synthesis gives 58,198 cells in
+Yosys's statistics at three engines (runs/rtl_check_sixteenth_pass.txt), 11.9% over 52,000 and 2.24
+times the required 26,000. With the top's own 21,992 cells (the same synthesis) the
+subsystem comes to 254,784 cells against 2 x 118,000 = 236,000. The estimate missed the storage that
 lets the four walks overlap: a context bank per walk, the per-reference slot
 store of the predictor and the four-beat fetch FIFO. The engine count cannot
 bring it back, since each engine is about 1.4% of the lane, and two engines

@@ -254,3 +254,20 @@ stitcher's test does not follow a flop's input back to a macro's output,
 and five repeater inputs are over the slew limit at SS. The second round's
 first routing attempt was given the net of the fourteenth pass's DRT-1231
 ahead by a script outside the flow, which saved about 1 h 20 min (runs/fifteenth_pass.rst).
+
+Sixteenth pass
+--------------
+
+The build folder of the earlier passes was gone, so both levels were built
+again from an empty folder with the mends of the fifteenth pass's failures:
+the spatial direct references captured with their vectors (58,179 lane
+cells instead of 59,545, 53.4% placed), a first-stage test that follows
+macro outputs, a BUFx12f in front of every repeater stretch where no cell
+may stand, and the ECO in two stages of the build. That lane failed one
+sign-off check, rtl, and so did the RTL of the last signed-off lane with
+the installed tools: Yosys widened arrays, merged registers into memory
+read ports and recoded small state registers, so registers lost their RTL
+names. Synthesis now maps arrays word by word beforehand and runs with
+-nordff -nofsm, and the check passes on the synthesised netlists of both
+levels. The lane and the top were being built again with those settings
+when the pass ended (runs/sixteenth_pass.rst).
