@@ -563,11 +563,41 @@ this history; the runs of the fourth pass name commits of this history.
      - 0 from the router, deck clean
      - 5,189
      - fifteenth_pass.rst, eco_fifteenth_pass.txt, signoff_re_top_fifteenth_pass.txt, top_build_fifteenth_pass.txt, probe_fifteenth_pass.txt
+   * - make lane-gds THREADS=14 (clean clone of 5204d24) and make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clone of 8faa779), on an empty build folder: the lane's ECO stages and sign-off
+     - re_lane
+     - sign-off: SIGNOFF FAIL in the recording run (27 passed; rtl failed)
+     - +14.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 from the router, deck clean
+     - 8,132
+     - sixteenth_pass.rst, lane_build_sixteenth_pass.txt, signoff_re_lane_sixteenth_pass.txt, probe_sixteenth_pass.txt, eco_selftest_sixteenth_pass.txt
+   * - sign-off's rtl check on synthesised lanes and one top (six runs, the last two with the head's settings)
+     - re_lane, re_top
+     - synthesis: rtl passes with the head's settings at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_check_sixteenth_pass.txt, synth_sixteenth_pass.txt
+   * - make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clone of cb416da) on an empty build folder
+     - re_lane
+     - finish stage recorded (routed clean, 52.9% placed); the ECO's first round running when the pass ended
+     -
+     -
+     -
+     -
+     -
+     -
+     - sixteenth_pass.rst
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
 re_top_final.png (the final layouts, ``make pictures-final``);
-re_lane_final_thirteenth_pass.png is the thirteenth pass's signed-off lane,
+re_lane_final_sixteenth_pass.png is the sixteenth pass's first lane after its ECO stages (not signed off), written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from its 6_final.odb; re_lane_final_thirteenth_pass.png the thirteenth pass's signed-off lane,
 written by the same rule, and re_top_final_fifteenth_pass.png the fifteenth
 pass's top after its ECO stage (not signed off), written by
 flow/scripts/picture_dump.tcl and flow/scripts/picture.py from its 6_final.odb.
