@@ -68,12 +68,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches of the scan chains, open while clk is low, where a chain passes between clock branches of different arrival. With scan_en at 0 the next flop's scan mux blocks their output"
 
-# Registers of the RTL that Yosys removes or merges into others, so that the final netlist has no
-# register of their name (runs/rtl_check_sixteenth_pass.txt). What they feed rests on the random runs.
+# Registers of the RTL for which the rtl check found no register of the same name in the netlist
+# synthesised with synth_canonical.tcl and -nordff -nofsm (runs/rtl_check_sixteenth_pass.txt, run 4).
+# Yosys removes or merges them; why, register by register, was not shown. What they feed rests on
+# the random runs, and the bench and gatesim judge the lane's function as before.
 [[retimed]]
 registers = ["u_ctx.committed[6]", "u_ctx.committed[18]", "u_ctx.gen_bank[0].regs[28]", "u_ctx.gen_bank[0].regs[29]",
              "u_ctx.gen_bank[1].regs[28]", "u_ctx.gen_bank[1].regs[29]", "u_ctx.gen_bank[2].regs[28]",
              "u_ctx.gen_bank[2].regs[29]", "commit_col_zero[0]", "copy_lst", "copy_ref[1]", "copy_sub_type[1]",
              "u_cost.acc_present[0]", "u_cost.b1_ref[0]", "u_cost.b2_ref[0]", "u_cost.b_ref[0]", "u_cost.best[0]",
              "u_cost.best[3]", "u_cost.c_present[0]", "u_ctx.intra_pred_q", "u_seq.fin_data_q[12]"]
-reason = "Yosys removes these registers or merges them into others; the final netlist has none of their names"
+reason = "the synthesised netlist has no register of these names (Yosys removes or merges them); not shown register by register"

@@ -65,7 +65,7 @@ checks' from the fifteenth pass's top (3bfba2c, on the lane of cc166e4).
 | Crossings | pass | lane pass; top **fail** (the alarm synchroniser's first stage ended chain 18); the head's stitcher ends that chain elsewhere on a trial top | lane run; top run; runs/scan_end_sixteenth_pass.txt |
 | Coverage | 90% of lines and branches | lane 99.24% / 99.29%, top 99.40% / 99.42% | lane run; top run |
 | Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (the same on the head's RTL in CI) | lane run; top run |
-| Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells | **missed**: 58,173 (head: 58,198 in Yosys's statistics, which count the six SRAMs) | lane run; runs/rtl_check_sixteenth_pass.txt |
+| Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells | **missed**: 58,173 (head: 58,198 in Yosys's statistics, which read 6 more than sign-off's count on the first lane) | lane run; runs/rtl_check_sixteenth_pass.txt |
 | Lane placement utilisation | 54% | 52.9% on the head's placed lane (53.4% on the first lane) | runs/lane_build_head_sixteenth_pass.txt |
 | Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | own checks |
 | SLVT share | at most 25% of cells | lane 18.8% placed; top 5.8% | runs/lane_build_sixteenth_pass.txt; own checks |
