@@ -134,8 +134,8 @@ outputs, 4,615 registers and 312 SRAM inputs that differ in its random
 runs. The same check on fa2ece8's lane RTL, synthesised on this machine,
 fails the same way (runs/rtl_check_sixteenth_pass.txt, run 1), although
 that RTL's lane passed it in the thirteenth and fourteenth passes; the
-synthesis gives the same cell count as then (59,551, which sign-off counts
-as 59,545), so the difference lies in how the installed tools name
+synthesis gives the cell count of then (59,551 in Yosys's statistics, 6 more than
+sign-off's 59,545, as 58,179 and 58,173 on this pass's first lane), so the difference lies in how the installed tools name
 registers, not in this pass's changes. Three causes were found by running
 the check on synthesised netlists alone (runs 2 to 5, 4 to 7 min each):
 
