@@ -365,6 +365,23 @@ and 18 of 20 (runs/signoff_re_top_ninth_pass.txt).
        8x8 shape it stays there until the next MB start. The mutant
        therefore writes 0 over 0.
 
+A lost reset shows only where the flop holds a value other than its reset
+value when the reset acts. Verilator starts the bench's RTL from zeros, so
+at power-up a flop whose reset value is 0 shows nothing there. Two tests
+cover the lane's ``lfin_drop`` without its reset
+(tests/cases/mutants/lfin_drop_no_reset.diff):
+
+- Run ``rst_main`` sends one final decision to an idle lane at each edge
+  from -6 to 3 of an ``rst_n`` pulse, for each lane. A decision sampled at
+  edge 1 is dropped at the lane's last edge before its reset, so the flop
+  holds 1 through the reset. FIN_DROPS then steps by 3 where it must step by
+  none, in every lane.
+- ``make reset-x`` reads the registers with a reset value after the
+  power-up reset, in four-state simulation. FIN_DROPS reads unknown.
+
+Both fail with the diff applied and pass without it
+(runs/mutant_lfin_drop_reset.txt).
+
 Checks on the netlists and layouts
 ----------------------------------
 

@@ -1,4 +1,5 @@
-// Four-state reset check: no control output of re_top is unknown once every reset has acted
+// Four-state reset check: no control output of re_top is unknown once every reset has acted, and the
+// registers with a reset value read that value, with no unknown bit, while every input stays idle
 `timescale 1ns / 1ps
 
 module re_reset_x_tb;
@@ -70,6 +71,61 @@ module re_reset_x_tb;
     end
   endtask
 
+  // One AHB-Lite read: address phase at an hclk edge, data sampled in the middle of the data phase
+  task automatic bus_read(input logic [11:0] addr, output logic [31:0] data, output logic ready);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    data = ahb_hrdata;
+    ready = ahb_hreadyout;
+  endtask
+
+  // CTRL, FIN_DROPS, MB_COUNT[0..3] and TSENS_CTRL reset to 0 (interface specification, Registers)
+  localparam int RESET_REGS = 7;
+
+  function automatic logic [11:0] reset_addr(input int i);
+    case (i)
+      0: return 12'h000;
+      1: return 12'h008;
+      2: return 12'h010;
+      3: return 12'h014;
+      4: return 12'h018;
+      5: return 12'h01C;
+      default: return 12'h020;
+    endcase
+  endfunction
+
+  function automatic string reset_name(input int i);
+    case (i)
+      0: return "CTRL";
+      1: return "FIN_DROPS";
+      2: return "MB_COUNT[0]";
+      3: return "MB_COUNT[1]";
+      4: return "MB_COUNT[2]";
+      5: return "MB_COUNT[3]";
+      default: return "TSENS_CTRL";
+    endcase
+  endfunction
+
+  task automatic check_reset_values(input string when);
+    logic [31:0] data;
+    logic ready;
+    for (int i = 0; i < RESET_REGS; i++) begin
+      bus_read(reset_addr(i), data, ready);
+      if (ready !== 1'b1 || $isunknown(data) || data != 32'h0) begin
+        $display("RESET_X FAIL %s: %s reads %h with ahb_hreadyout %b, expected 00000000", when, reset_name(i), data,
+                 ready);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     // A bad input for the check itself: leave rst_n unasserted
     skip_main_reset = $test$plusargs("skip_main_reset");
@@ -93,11 +149,12 @@ module re_reset_x_tb;
     check_known("after reset");
     repeat (20) @(posedge sens_clk);
     check_known("after sensor clocks");
+    check_reset_values("after reset");
 
     if (errors == 0) begin
       $display("RESET_X PASS");
     end else begin
-      $display("RESET_X FAIL: %0d unknown control outputs", errors);
+      $display("RESET_X FAIL: %0d unknown control outputs or registers off their reset value", errors);
     end
     $finish;
   end

@@ -1546,6 +1546,57 @@ module re_top_tb;
     wait_traffic_done(20000);
     check_counters(counts_after, drops_after);
     check_idle_status("after the restart");
+    reset_drop_sweep();
+  endtask
+
+  // One final decision to an idle lane per rst_n pulse, sampled at the pin from edge -6 to edge 3 of the
+  // pulse (edge 1 samples rst_n low first), for each lane. The lane reports a drop three edges after the
+  // pin and the top's status flops are in reset from edge 3, so a decision sampled at edge -1 or later is
+  // not counted; an earlier one is counted once or not at all.
+  localparam int SWEEP_FIRST_EDGE = -6;
+  localparam int SWEEP_LAST_EDGE = 3;
+
+  task automatic reset_drop_sweep();
+    logic [31:0] data;
+    int drops_prior;
+    int drops_now;
+    string profile;
+    phase_name = "final decisions around rst_n";
+    bus_read(ADDR_FIN_DROPS, data);
+    drops_prior = int'(data);
+    for (int k = 0; k < lane_count; k++) begin
+      profile = "";
+      for (int e = SWEEP_FIRST_EDGE; e <= SWEEP_LAST_EDGE; e++) begin
+        @(posedge clk);
+        final_inject_data = {30'h0, 4'h0, 5'h0, 3'd0, 4'h0, 2'(k)};
+        if (e <= 1) begin
+          final_inject = 1'b1;
+          wait_clk(1 - e);
+          reset_request = 1'b1;
+        end else begin
+          reset_request = 1'b1;
+          wait_clk(e - 1);
+          final_inject = 1'b1;
+        end
+        wait_clk(8);
+        reset_request = 1'b0;
+        while (rst_n !== 1'b1)
+          @(posedge clk);
+        wait_clk(12);
+        wait_hclk(30);
+        bus_read(ADDR_FIN_DROPS, data);
+        drops_now = int'(data);
+        profile = {profile, $sformatf(" %0d", drops_now - drops_prior)};
+        if (drops_now < drops_prior || drops_now > drops_prior + 1)
+          fail($sformatf("FIN_DROPS went from %0d to %0d for one final decision to lane %0d at edge %0d of rst_n",
+                         drops_prior, drops_now, k, e));
+        else if (e >= -1 && drops_now != drops_prior)
+          fail($sformatf("FIN_DROPS counted a final decision to lane %0d at edge %0d of rst_n", k, e));
+        drops_prior = drops_now;
+      end
+      note($sformatf("lane %0d: FIN_DROPS steps for edges %0d to %0d of rst_n:%s", k, SWEEP_FIRST_EDGE,
+               SWEEP_LAST_EDGE, profile));
+    end
   endtask
 
   // ahb_hresetn alone in mid-traffic and while the sensor reports
