@@ -593,6 +593,16 @@ this history; the runs of the fourth pass name commits of this history.
      -
      -
      - sixteenth_pass.rst
+   * - the lane's lfin_drop without its reset (tests/cases/mutants/lfin_drop_no_reset.diff) against the bench of both levels and make reset-x, with and without the diff (clean clones of 0bec084); .ci/run on a clean clone of 0bec084
+     - re_top, re_lane
+     - bench: rst_main fails at both levels and reset-x fails with the diff, both pass without it; CI passed in 20 min 13 s, top mutants 27 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_lfin_drop_reset.txt, ci_seventeenth_pass.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and

@@ -271,3 +271,15 @@ names. Synthesis now maps arrays word by word beforehand and runs with
 -nordff -nofsm, and the check passes on the synthesised netlists of both
 levels. The lane and the top were being built again with those settings
 when the pass ended (runs/sixteenth_pass.rst).
+
+Seventeenth pass
+----------------
+
+Run ``rst_main`` now sends one final decision to an idle lane at each edge
+from -6 to 3 of ten more ``rst_n`` pulses per lane and bounds FIN_DROPS's
+step, and the four-state reset check reads the registers with a reset
+value. Both fail with the lane's ``lfin_drop`` reset removed
+(tests/cases/mutants/lfin_drop_no_reset.diff) and pass without it
+(runs/mutant_lfin_drop_reset.txt); CI passed on the change
+(runs/ci_seventeenth_pass.txt). No RTL, flow or layout changed, and no
+layout was built in this pass.

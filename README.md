@@ -58,20 +58,20 @@ checks' from the fifteenth pass's top (3bfba2c, on the lane of cc166e4).
 | Drop at the sensor's supply pins | at most 1% | 0.038% (VDD), 0.052% (VSS) | own checks |
 | Power, lane workload | report | lane 30.95 mW; top 166.4 mW with four lanes | lane run; top run |
 | Throughput per lane, B slices with 4 + 4 references | at most 450 cycles per MB | 375 | lane run; top run |
-| Bench on the RTL | every run passes | lane 9 of 9, top 17 of 17 (head's RTL: both pass, runs/ci_sixteenth_pass.txt) | lane run; top run |
+| Bench on the RTL | every run passes | lane 9 of 9, top 17 of 17 (head's RTL and bench: both pass in CI at 0bec084, runs/ci_seventeenth_pass.txt) | lane run; top run |
 | Gate-level bench | every run passes | lane 12 of 12; top 24 of 24 | lane run; top run |
 | Equivalence, final against synthesised netlist | proved | pass at both levels | lane run; top run |
 | Final netlist against the RTL (rtl) | pass | lane **fail** (registers without partner); the head's settings pass on the synthesised netlists of both levels, the lane with 980 of 24,010 compare points on random cycles | lane run; runs/rtl_check_sixteenth_pass.txt |
 | Crossings | pass | lane pass; top **fail** (the alarm synchroniser's first stage ended chain 18); the head's stitcher ends that chain elsewhere on a trial top | lane run; top run; runs/scan_end_sixteenth_pass.txt |
 | Coverage | 90% of lines and branches | lane 99.24% / 99.29%, top 99.40% / 99.42% | lane run; top run |
-| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (the same on the head's RTL in CI) | lane run; top run |
+| Mutants, all and control draws | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 (the same on the head's RTL and bench in CI at 0bec084) | lane run; top run |
 | Lane size | about 26,000 cells required; the specification's limit 52,000 ASAP7 cells | **missed**: 58,173 (head: 58,198 in Yosys's statistics, which read 6 more than sign-off's count on the first lane) | lane run; runs/rtl_check_sixteenth_pass.txt |
 | Lane placement utilisation | 54% | 52.9% on the head's placed lane (53.4% on the first lane) | runs/lane_build_head_sixteenth_pass.txt |
 | Plain channels between lanes | at most 12 um | 11.976 and 11.070 um | own checks |
 | SLVT share | at most 25% of cells | lane 18.8% placed; top 5.8% | runs/lane_build_sixteenth_pass.txt; own checks |
 | Sensor halo | 4 um, no cells, no signal below M5 | pass | own checks |
 | Scan shift through every chain | every chain shifts | lane 4 of 4, top 20 of 20 | own checks |
-| Four-state reset | no control output unknown | pass (head's RTL in CI) | own checks; runs/ci_sixteenth_pass.txt |
+| Four-state reset | no control output unknown; registers with a reset value read it | pass (head's RTL in CI at 0bec084) | runs/ci_seventeenth_pass.txt |
 | Flat timing, func and shift | met | func setup +7.6 ps at SS; hold on clk +18.7 ps at SS and +5.4 ps at FF; boundary hold +24.2 and +6.9 ps | own checks |
 | Boundary timing against the lanes' views | within 2 ps at every lane pin | **fails**: up to 6.9 ps of setup at SS and 15.7 ps of hold at FF off (pending) | own checks |
 
@@ -89,9 +89,10 @@ committed.
 
 ## Open
 
-- **No layout of the head is finished.** The one command at cb416da was
-  still running when this was written; the lane and top must both be
-  built, signed off and checked by the own checks.
+- **No layout of the head is finished.** The one command at cb416da
+  stopped after the lane's finish stage, and its build folder is gone; the
+  lane and top must both be built, signed off and checked by the own
+  checks.
 - One lane SRAM pair hangs on a split clock leaf: on the sixteenth pass's
   first lane, u_nbr.gen_line[5].u_line.u_mem/clk read 126.6 ps and
   gen_line[4] 91.5 ps at TT (130.3 and 95.9 ps at SS), against the 60 ps
