@@ -71,7 +71,7 @@ checks' from the fifteenth pass's top (3bfba2c, on the lane of cc166e4).
 | SLVT share | at most 25% of cells | lane 18.8% placed; top 5.8% | runs/lane_build_sixteenth_pass.txt; own checks |
 | Sensor halo | 4 um, no cells, no signal below M5 | pass | own checks |
 | Scan shift through every chain | every chain shifts | lane 4 of 4, top 20 of 20 | own checks |
-| Four-state reset | no control output unknown; registers with a reset value read it | pass (head's RTL in CI at 0bec084) | runs/ci_seventeenth_pass.txt |
+| Four-state reset | no control output unknown | pass (head's RTL in CI at 0bec084; the check also reads the registers with a reset value) | runs/ci_seventeenth_pass.txt |
 | Flat timing, func and shift | met | func setup +7.6 ps at SS; hold on clk +18.7 ps at SS and +5.4 ps at FF; boundary hold +24.2 and +6.9 ps | own checks |
 | Boundary timing against the lanes' views | within 2 ps at every lane pin | **fails**: up to 6.9 ps of setup at SS and 15.7 ps of hold at FF off (pending) | own checks |
 
