@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 
-.PHONY: model model-check bench bench-lane reset-x early ci ci-function ci-flow
+.PHONY: model model-check bench bench-lane reset-x retimed-proofs early ci ci-function ci-flow
 
 # Regenerate the tables package and the bench vectors
 model:
@@ -29,6 +29,10 @@ bench-lane:
 reset-x:
 	scripts/reset_x.sh
 
+# Proofs behind the lane's [[retimed]] entries
+retimed-proofs:
+	scripts/retimed_proofs.sh
+
 # Continuous integration: function and coverage at both levels (mutants at the top), the lane's flow through
 # global placement, then the early sign-off of both levels. Function and flow run side by side.
 CI_LANE_RESULTS := $(BUILD)/re_lane_ci/results/asap7/re_lane/base
@@ -39,6 +43,7 @@ ci:
 	$(MAKE) boundary-timing-selftest
 	$(MAKE) model-check
 	$(MAKE) reset-x
+	$(MAKE) retimed-proofs
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	$(MAKE) ci-early
 

@@ -68,14 +68,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches of the scan chains, open while clk is low, where a chain passes between clock branches of different arrival. With scan_en at 0 the next flop's scan mux blocks their output"
 
-# Registers of the RTL for which the rtl check found no register of the same name in the netlist
-# synthesised with synth_canonical.tcl and -nordff -nofsm (runs/rtl_check_sixteenth_pass.txt, run 4).
-# Yosys removes or merges them; why, register by register, was not shown. What they feed rests on
-# the random runs, and the bench and gatesim judge the lane's function as before.
+# RTL registers with no flip-flop of their name in the synthesised lane (runs/retimed_registers.txt).
+# What they feed rests on the random runs. scripts/retimed_proofs.sh proves the cost unit's constants
+# and merged pairs.
 [[retimed]]
-registers = ["u_ctx.committed[6]", "u_ctx.committed[18]", "u_ctx.gen_bank[0].regs[28]", "u_ctx.gen_bank[0].regs[29]",
-             "u_ctx.gen_bank[1].regs[28]", "u_ctx.gen_bank[1].regs[29]", "u_ctx.gen_bank[2].regs[28]",
-             "u_ctx.gen_bank[2].regs[29]", "commit_col_zero[0]", "copy_lst", "copy_ref[1]", "copy_sub_type[1]",
-             "u_cost.acc_present[0]", "u_cost.b1_ref[0]", "u_cost.b2_ref[0]", "u_cost.b_ref[0]", "u_cost.best[0]",
-             "u_cost.best[3]", "u_cost.c_present[0]", "u_ctx.intra_pred_q", "u_seq.fin_data_q[12]"]
-reason = "the synthesised netlist has no register of these names (Yosys removes or merges them); not shown register by register"
+registers = ["u_ctx.committed[6]", "u_ctx.committed[18]", "u_ctx.intra_pred_q"]
+reason = "Contexts 20 and 35 take only the last bins of an intra 16x16 suffix, which intra_pred_q selects, and no price or bank load reads them. ABC finds that no other index of the context array reaches these flops, and they are removed as unused."
+
+[[retimed]]
+registers = ["u_ctx.gen_bank[0].regs[28]", "u_ctx.gen_bank[0].regs[29]", "u_ctx.gen_bank[1].regs[28]",
+             "u_ctx.gen_bank[1].regs[29]", "u_ctx.gen_bank[2].regs[28]", "u_ctx.gen_bank[2].regs[29]"]
+reason = "Only the 8x8 walk's bank prices sub_mb_type, so entries 28 and 29 of the other banks are loaded at MB start and never read. ABC finds that the mb_type index never reaches them, and they are removed as unused."
+
+[[retimed]]
+registers = ["u_seq.fin_data_q[12]", "commit_col_zero[0]"]
+reason = "The colZeroFlag of 8x8 block 0 is registered with the final decision but never read, because block 0 is on neither the bottom row nor the right column that the neighbour data keep."
+
+[[retimed]]
+registers = ["u_cost.acc_present[0]", "u_cost.c_present[0]", "u_cost.b_ref[0]", "u_cost.b1_ref[0]", "u_cost.b2_ref[0]"]
+reason = "These flops have no reset and are only ever loaded with 1, because reference 0 is always present and multiplier B takes references 1 and 3. Yosys ties them to 1."
+
+[[retimed]]
+registers = ["copy_lst", "copy_ref[1]", "copy_sub_type[1]", "u_cost.best[0]", "u_cost.best[3]"]
+reason = "The key of the step best holds the same reference, list and sub-type as best_ref, best_lst and best_sub_type, loaded under the same enable, so Yosys keeps one flop of each pair."

@@ -104,7 +104,13 @@ committed.
   SRAMs' data pins (-29.0 ps at FF after the first round on the first
   lane), which the second round repairs.
 - The lane's rtl check rests on [[retimed]] for 69 registers that Yosys
-  removes or merges, and on random cycles for 980 compare points.
+  removes or merges, and on random cycles for 980 compare points. Of the
+  69, 59 are never read, 5 are constant and 5 equal other registers
+  (runs/retimed_registers.txt). `make retimed-proofs` proves the constants
+  and the equal pairs; the 59 rest on reading the RTL and the netlist.
+- 70 flops of the lane hold context states and bank entries that no price
+  reads (u_ctx.gen_bank[0..2].regs[26..27], u_ctx.committed[4], [5], [16]
+  and [17]); synthesis keeps them (runs/retimed_registers.txt).
 - The lane's size misses the specification's 52,000 cells (doc/plan.rst,
   Size and utilisation). Sign-off's size check passes it, since its bar is
   1.5 times the locked figure.

@@ -5,10 +5,11 @@ to fail on.
 
 | Command | What it does | Bad input seen to fail |
 |---|---|---|
-| `make ci` | the continuous-integration checks (called by `.ci/run`): model checks, four-state reset, bench, coverage and mutants, the lane's flow through global placement, early sign-off of both levels | |
+| `make ci` | the continuous-integration checks (called by `.ci/run`): model checks, four-state reset, the [[retimed]] proofs, bench, coverage and mutants, the lane's flow through global placement, early sign-off of both levels | |
 | `make model-check` | model hand checks; generated tables and vectors must equal fresh ones | |
 | `make bench` | the bench on the RTL through sign-off; its run `commit` checks the commit latency at every lane, u_lane3 included | `+commit_cycles=7` |
 | `make reset-x` | four-state reset simulation of re_top in Icarus: no control output unknown, and CTRL, FIN_DROPS, MB_COUNT[0..3] and TSENS_CTRL read 0 with no unknown bit | the bench with `+skip_main_reset`; tests/cases/mutants/lfin_drop_no_reset.diff (FIN_DROPS reads unknown) |
+| `make retimed-proofs` | induction proofs in Yosys for the cost unit's registers under the lane's [[retimed]] entries: the step best's key equals best_ref, best_lst and best_sub_type, and the bits only ever loaded with one value keep it; each false claim among the cases must fail | a false claim under a true claim's name, a true claim under a false claim's name (runs/retimed_registers.txt) |
 | `make lane-place`, `make top-place` | the flow of each level through detailed placement | |
 | `make lane-gds`, `make lane-views`, `make top-gds` | each level to GDS; the lane's timing views, one tool run a corner, with the derates folded in, the clock at the top's edge and every check arc a table over the data input's edge, each replaced only when its content changed | unset or missing clock edge, a failed edge probe, one input edge or edges out of order (runs/view_edge_eleventh_pass.txt) |
 | `make lane-do STAGES=...`, `make top-do STAGES=...` | rerun stages from their saved inputs (LANE_WORK, TOP_WORK: another build folder) | |
