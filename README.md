@@ -35,7 +35,10 @@ on the RTL of 1f5ab28; their build folder is gone. Release 1.0 (commit
 97828cd) is the last release signed off at both levels: its layouts passed
 recording and release runs, and in the ninth pass the one command rebuilt
 them byte for byte from an empty build folder (runs/ninth_pass.rst).
-`signoff/pending` lists the own boundary-timing check. runs/history.rst
+`signoff/pending` lists the misses of the last finished layouts until a
+layout of the head passes them: the lane's rtl check (8faa779), the top's
+crossings and electrical checks (3bfba2c), and the own boundary-timing
+check. runs/history.rst
 tells how the design got there, and runs/README.rst has the run table.
 
 ## Targets and results
