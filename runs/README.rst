@@ -603,6 +603,36 @@ this history; the runs of the fourth pass name commits of this history.
      -
      -
      - mutant_lfin_drop_reset.txt, ci_seventeenth_pass.txt
+   * - make signoff THREADS=14 SIGNOFF_RECORD=1 (clean clone of ba3d353) on an empty build folder
+     - re_lane
+     - the ECO's first round recorded (e6495fcbda91), stopped in the second round's routing; three routing attempts, two stopped on DRT-1231
+     - +30.1
+     -
+     - +9.9
+     - 0 at global route
+     - 0 after detailed routing
+     -
+     - eighteenth_pass.rst, lane_build_eighteenth_pass.txt
+   * - trial top on the routed lane's views before its ECO (clean clone of 2755f34, THREADS=1)
+     - re_top
+     - global route
+     - -40.9 (three scan inputs of u_lane2)
+     -
+     -
+     - 0
+     -
+     - 80,394 placed
+     - top_trial_eighteenth_pass.txt
+   * - [[retimed]] registers traced in the flow's synthesis log (make lane-synth, ba3d353), make retimed-proofs
+     - re_lane
+     - synthesis; proofs pass, both bad inputs fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - retimed_registers.txt
 
 Layout pictures: re_lane_place.png and re_top_place.png (after detailed
 placement, written by ``make pictures``), re_lane_final.png and
@@ -613,7 +643,10 @@ pass's top after its ECO stage (not signed off), written by
 flow/scripts/picture_dump.tcl and flow/scripts/picture.py from its 6_final.odb.
 re_lane_final.png is the signed-off lane of the clean-clone build
 (seventh pass) and re_top_final.png the signed-off top of the eighth pass, and
-re_top_grt_third_pass.png is trial re_top6 at global route (third pass). re_top_place_second_pass.png is the top's placement with the flow of commit
+re_top_grt_third_pass.png is trial re_top6 at global route (third pass).
+re_top_place_eighteenth_pass.png is the eighteenth pass's trial top after detailed placement, on the lane's
+routed views before its ECO, written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from its
+3_place.odb. re_top_place_second_pass.png is the top's placement with the flow of commit
 c67a348 (the whole sensor column and the rows under the notch blocked),
 written by flow/scripts/picture_dump.tcl and flow/scripts/picture.py from
 that trial's 3_place.odb.

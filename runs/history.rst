@@ -283,3 +283,21 @@ value. Both fail with the lane's ``lfin_drop`` reset removed
 (runs/mutant_lfin_drop_reset.txt); CI passed on the change
 (runs/ci_seventeenth_pass.txt). No RTL, flow or layout changed, and no
 layout was built in this pass.
+
+Eighteenth pass
+---------------
+
+The build folder was gone again, so the one command started once more on an
+empty folder, at ba3d353, whose flow is the head's. Its stages through the
+finish stage had the same keys as the sixteenth pass's at cb416da, and the
+lane's figures there repeat. This machine routed about 2.2 times slower,
+and the lane's first ECO round needed three routing attempts, two of them
+stopped by DRT-1231 on a scan flop's SI pin, so the pass ended in the
+second ECO round with +30.1 ps of setup and +9.9 ps of hold after the first.
+The [[retimed]] entries are now traced register by register to
+the Yosys step that removes each (59 bits never read, 5 constant, 5 equal to
+another register), and ``make retimed-proofs`` proves the constants and the
+pairs. signoff/pending lists the misses of the last finished layouts. A
+trial top placed on the routed lane's views passes the floorplan and scan
+checks with chain 18 ending elsewhere than the alarm synchroniser
+(runs/eighteenth_pass.rst).

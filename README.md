@@ -23,10 +23,15 @@ where no cell may stand from a BUFx12f, and the lane synthesises to 58,198
 cells. Synthesis now keeps the RTL's register names, since with the
 installed tools sign-off's rtl check failed the lane otherwise, the RTL of
 the last signed-off lane included (runs/rtl_check_sixteenth_pass.txt). The
-one command `make signoff THREADS=14 SIGNOFF_RECORD=1` was started on an
-empty build folder at commit cb416da and had recorded the lane through its
-finish stage (52.9% placed, routed clean) when these figures were written
-(sixteenth pass, runs/sixteenth_pass.rst).
+one command `make signoff THREADS=14 SIGNOFF_RECORD=1` was last started on
+an empty build folder at commit ba3d353, whose flow is the head's. It
+recorded the lane through its finish stage (58,198 cells, 52.9% placed,
+routed clean) and its ECO's first round, after which the flow's extraction
+reads +30.1 ps of setup and +9.9 ps of hold with no slew or capacitance
+miss; it was stopped in the second round's routing (eighteenth pass,
+runs/eighteenth_pass.rst). A trial top placed on that lane's routed views
+passes the floorplan and scan checks, and its chain 18 no longer ends on
+the alarm synchroniser (runs/top_trial_eighteenth_pass.txt).
 
 The last finished layouts are the lane of cc166e4 (SIGNOFF PASS in the
 thirteenth and fourteenth passes) and the top of 3bfba2c (SIGNOFF FAIL
@@ -92,10 +97,24 @@ committed.
 
 ## Open
 
-- **No layout of the head is finished.** The one command at cb416da
-  stopped after the lane's finish stage, and its build folder is gone; the
-  lane and top must both be built, signed off and checked by the own
-  checks.
+- **No layout of the head is finished.** The one command at ba3d353
+  recorded the lane through its ECO's first round and was stopped in the
+  second round's routing, so the lane's second and last ECO rounds, its
+  views and sign-off, the top and the own checks remain. On the machine of
+  the eighteenth pass the lane routed in 1 h 32 min (42 min in the
+  sixteenth pass), so the top's stages, about 7.5 hours on the faster
+  machine, may take over 16 hours there; the command resumes from the
+  last recorded stage.
+- The ECO's incremental routes stop on DRT-1231 at pins whose nets keep
+  their wires, and each stop costs a whole routing attempt (43 and 52 min on
+  the lane in the eighteenth pass). Of the ten pins named in the records
+  since the third pass, nine are a scan flop's SI or SE pin and one a D
+  pin. The route loop allows three attempts, so a third such stop in one
+  round fails the stage. The cause was not found.
+- On the trial top of the eighteenth pass, global route left three scan
+  inputs of u_lane2 at up to -40.9 ps of setup against the lane's views
+  before its ECO, and the tree step needed 3,032 hold buffers for the
+  top's input registers (worst -77.6 ps).
 - One lane SRAM pair hangs on a split clock leaf: on the sixteenth pass's
   first lane, u_nbr.gen_line[5].u_line.u_mem/clk read 126.6 ps and
   gen_line[4] 91.5 ps at TT (130.3 and 95.9 ps at SS), against the 60 ps
