@@ -36,8 +36,10 @@ were not compared byte by byte, since the sixteenth pass's are gone.
 
 The commits after ba3d353 change the sign-off configuration, the pending
 list, the stage table's groups, the CI target and documents, but no input
-of a flow stage: ``make stage-status`` at 2755f34 on this build folder
-keeps every lane stage that the build had recorded.
+of a flow stage. ``make stage-status THREADS=14`` in a clean clone of
+bae61c1 on this build folder keeps every lane stage that the build
+recorded, synthesis through lane-eco-first (e6495fcbda91), and redoes
+lane-eco-second and what follows it.
 
 Two figures of the sixteenth pass's record
 ------------------------------------------
