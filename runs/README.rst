@@ -616,7 +616,7 @@ this history; the runs of the fourth pass name commits of this history.
    * - trial top on the routed lane's views before its ECO (clean clone of 2755f34, THREADS=1)
      - re_top
      - global route
-     - -40.9 (three scan inputs of u_lane2)
+     - -42.5 (u_lane2/scan_in[0], read again after repair)
      -
      -
      - 0

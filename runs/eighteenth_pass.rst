@@ -51,10 +51,12 @@ unit, ps on ASAP7 (the line before it reads ``clock clk period
 +1.187 ns.
 
 **802 hold buffers at the tree.** The tree step's repair found 904 hold
-endpoints, the worst at the line SRAMs' write data pins
-(u_nbr.gen_line[5].u_line.u_mem/wd_in[5] at -70.3 ps) and at the flops
-that capture the fetch SRAM's read data (u_fetch.rd_data_q), as the SRAM
-model's 50 ps hold asks. Why the first lane of the sixteenth pass (8faa779)
+endpoints. The worst are the line SRAMs' write data pins
+(u_nbr.gen_line[5].u_line.u_mem/wd_in[5] at -70.3 ps), which the
+platform's fakeram7_128x64 Liberty gives 50 ps of hold, and the lane's
+input registers of the staging read data (u_fetch.rd_data_q, loaded from
+the stg_rd_data port). How the 802 buffers divide among endpoint groups
+was not counted. Why the first lane of the sixteenth pass (8faa779)
 needed only 11 there was not traced.
 
 The lane's ECO stage
@@ -74,9 +76,11 @@ eco_access.nets and started the second attempt from the same repaired
 database with that net's wires destroyed too. The flop stands among the
 BUFx24 drivers of u_pred's gated clock branches. One of its other nets was
 routed again, but the flop lay outside the reach around the new and moved
-cells, so its SI net kept its wires. Of the ten pins that DRT-1231 has named in the records since the
-third pass, at both levels, nine are a scan flop's SI or SE pin and one a D
-pin (u_intake.gen_lane[3].work[27], fifth pass). Why those pins lose their
+cells, so its SI net kept its wires. Of the ten pins that DRT-1231 stopped
+on in the records since the third pass, at both levels, nine are a scan
+flop's SI or SE pin and one a D pin (u_intake.gen_lane[3].work[27], fifth
+pass). Nine are named; the thirteenth pass's record gives its pin only as a
+scan-enable pin. Why those pins lose their
 access points was not found.
 
 The second attempt stopped in the same pass on
@@ -148,14 +152,16 @@ views were written from a copy of the build's routed lane before the ECO
 - the floorplan check on the placed top passes. The stitcher made chains
   16 to 19 of 3,283, 3,284, 1,055 and 33 flops, chain 18 ends on
   gen_mb_events[3].u_mb_events.ack, and the alarm synchroniser's first
-  stage drives only its second stage (through an inverter) and the next
-  flop's SI pin;
+  stage drives only its second stage (through one gate, _32587_) and the
+  next flop's SI pin;
 - the tree step's hold repair found 2,794 endpoints, the worst -77.6 ps at
   the flops that register the top's inputs (u_fin.in_data,
   u_intake.in_beat), and inserted 3,032 hold buffers;
-- global route: no overflow; three scan inputs of u_lane2 at up to -40.9 ps
-  of setup after repair, since the flow's SDC leaves scan_en free and the
-  lane's views are those before its ECO; 194 hold buffers. At one thread
+- global route: no overflow and 194 hold buffers. The setup repair found
+  three endpoints and ended at -40.9 ps on u_lane2/scan_in[0]; read again
+  from 5_1_grt.odb, scan_in[0] is at -42.5 ps and scan_in[2] at -1.3 ps.
+  These are scan paths into the lane, which the flow's SDC times with
+  scan_en free, against the lane's views before its ECO. At one thread
   global placement took 8 min 37 s, the tree 7 min 31 s and global route
   47 min. runs/re_top_place_eighteenth_pass.png shows the placed top.
 

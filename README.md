@@ -102,19 +102,23 @@ committed.
   second round's routing, so the lane's second and last ECO rounds, its
   views and sign-off, the top and the own checks remain. On the machine of
   the eighteenth pass the lane routed in 1 h 32 min (42 min in the
-  sixteenth pass), so the top's stages, about 7.5 hours on the faster
-  machine, may take over 16 hours there; the command resumes from the
-  last recorded stage.
+  sixteenth pass), so the top will take much longer than before; the
+  command resumes from the last recorded stage.
 - The ECO's incremental routes stop on DRT-1231 at pins whose nets keep
   their wires, and each stop costs a whole routing attempt (43 and 52 min on
-  the lane in the eighteenth pass). Of the ten pins named in the records
-  since the third pass, nine are a scan flop's SI or SE pin and one a D
-  pin. The route loop allows three attempts, so a third such stop in one
+  the lane in the eighteenth pass). Of the ten pins it stopped on in the
+  records since the third pass, nine are a scan flop's SI or SE pin and
+  one a D pin. The route loop allows three attempts, so a third such stop in one
   round fails the stage. The cause was not found.
-- On the trial top of the eighteenth pass, global route left three scan
-  inputs of u_lane2 at up to -40.9 ps of setup against the lane's views
-  before its ECO, and the tree step needed 3,032 hold buffers for the
-  top's input registers (worst -77.6 ps).
+- On the trial top of the eighteenth pass, global route left
+  u_lane2/scan_in[0] at -42.5 ps and scan_in[2] at -1.3 ps of setup
+  against the lane's views before its ECO, and the tree step inserted
+  3,032 hold buffers at 2,794 endpoints, the worst at the top's input
+  registers (-77.6 ps).
+- On the faster machine the top's detailed route took 1 h 58 min
+  (fourteenth pass) and its ECO stage 3 h 54 min (fifteenth pass). At the
+  lane's route ratio of 2.2 those two alone would take about 13 hours on
+  the eighteenth pass's machine; that is an estimate, not a run.
 - One lane SRAM pair hangs on a split clock leaf: on the sixteenth pass's
   first lane, u_nbr.gen_line[5].u_line.u_mem/clk read 126.6 ps and
   gen_line[4] 91.5 ps at TT (130.3 and 95.9 ps at SS), against the 60 ps
